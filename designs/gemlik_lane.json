@@ -1,0 +1,59 @@
+{
+  "top": "gemlik_lane",
+  "files": [
+    "rtl/gemlik_pkg.sv",
+    "rtl/gemlik_clock_gate.sv",
+    "rtl/sram_1r1w_128x64.sv",
+    "rtl/lane_quantizer.sv",
+    "rtl/lane_run_former.sv",
+    "rtl/lane_merge_node.sv",
+    "rtl/lane_leaf.sv",
+    "rtl/lane_merge_tree.sv",
+    "rtl/gemlik_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gemlik_vms_tb",
+    "files": [
+      "tb/gemlik_vms_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/gemlik_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/gemlik_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
