@@ -1,0 +1,23 @@
+# Gemlik-VMS voxel partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"

@@ -1,0 +1,22 @@
+# Gemlik-VMS voxel partition sign-off
+include = "signoff/gemlik_voxel.limits.toml"
+design = "designs/gemlik_voxel.json"
+
+[files]
+synth = "build/voxel/synth.v"
+def = "build/voxel/final.def"
+gds = "build/voxel/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gemlik_voxel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemlik_voxel_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
