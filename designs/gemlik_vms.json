@@ -10,6 +10,7 @@
     "rtl/lane_leaf.sv",
     "rtl/lane_merge_tree.sv",
     "rtl/gemlik_lane.sv",
+    "rtl/voxel_skid.sv",
     "rtl/voxel_root_merge.sv",
     "rtl/voxel_accumulate.sv",
     "rtl/voxel_divider.sv",

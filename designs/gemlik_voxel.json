@@ -4,6 +4,7 @@
     "rtl/gemlik_pkg.sv",
     "rtl/gemlik_clock_gate.sv",
     "rtl/lane_merge_node.sv",
+    "rtl/voxel_skid.sv",
     "rtl/voxel_root_merge.sv",
     "rtl/voxel_accumulate.sv",
     "rtl/voxel_divider.sv",
