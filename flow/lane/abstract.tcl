@@ -1,0 +1,9 @@
+# Lane partition views
+
+source flow/lane/setup.tcl
+source flow/common/abstract.tcl
+
+read_kit_libs $netlist $sram_libs
+read_db $stage_dir/place.odb
+set_kit_rules
+write_partition_views $design $sdc $stage_dir

@@ -1,0 +1,17 @@
+# Top level set-up
+
+set design gemlik_vms
+set stage_dir build/top
+set netlist $::env(TOP_NETLIST)
+set sdc $::env(TOP_SDC)
+
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+
+set partition_lefs [list build/lane/views/gemlik_lane.lef build/voxel/views/gemlik_voxel.lef]
+set partition_libs [list build/lane/views/gemlik_lane_ss.lib build/voxel/views/gemlik_voxel_ss.lib]
+
+# Scan chains, by clock port
+# Chains 0 and 1 run on clk_core and chain 2 on hclk; the partitions hold chains 3 to 42.
+set scan_chains {clk_core 2 hclk 1}

@@ -1,0 +1,13 @@
+# Voxel partition set-up
+
+set design gemlik_voxel
+set stage_dir build/voxel
+set netlist $::env(VOXEL_NETLIST)
+set sdc $::env(VOXEL_SDC)
+
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+
+# Scan chains, by clock port
+set scan_chains {clk_core 8}
