@@ -46,8 +46,15 @@ read_rtl -top $top -ignore_assertions $sources
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Gate register enables
+# Enables of 16 bits or more become clock gates instead of multiplexers, which
+# takes about a quarter of the cells out of the partitions and holds idle
+# words still. The gates' test pins are tied to test_mode in the layout.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 16
+
 # Synthesize at the SDC clock
 synthesize -effort high -stages $out/stages
+write_hints $out/hints
 report_results
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_usage.txt

@@ -45,7 +45,7 @@ endif
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/in
 	$$(PYTHON) tools/equiv_netlist.py $(BUILD)/$(1)/$(2).v $$(@D)/in/netlist.v scan_out
-	cp -r $(BUILD)/$(1)/stages $$(@D)/in/stages
+	cp -r $(BUILD)/$(1)/hints $$(@D)/in/hints
 	$(SYNTH) ref --top gemlik_$(1) $$(addprefix --lib ,$$(LIBERTY_SS)) --remove-port scan_out \
 	  --findings $$(@D)/in/findings.txt -o $$(@D)/in/reference.v $$(call level_files,gemlik_$(1))
 	@golden_x=free; \
