@@ -3,7 +3,7 @@
 package gemlik_pkg;
 
   // run former depth, a multiple of 4 from 8 to 24
-  localparam int RUN_DEPTH = 16;
+  localparam int RUN_DEPTH = 8;
 
   // entries and codes
   localparam int ENTRY_BITS = 64;
