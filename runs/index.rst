@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis that decided something. The
+record of the run gives the paths or report lines, the diagnosis and the fix
+that followed. Slacks are at the slow corner with the level's SDC, in ps.
+Areas are standard-cell area in um2 without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - :doc:`r01_sizing`
+     - 4cd3264
+     - lane
+     - synthesis
+     - 1 (estimate)
+     -
+     -
+     -
+     -
+     - 32,214
+     - 4,711
+   * - :doc:`r01_sizing`
+     - 4cd3264
+     - voxel
+     - synthesis
+     - 1 (estimate)
+     -
+     -
+     -
+     -
+     - 47,559
+     - 7,129
+   * - :doc:`r01_sizing`
+     - 78aac20
+     - lane
+     - synthesis
+     - 3 (estimate)
+     -
+     -
+     -
+     -
+     - 22,858
+     - 3,609
+   * - :doc:`r01_sizing`
+     - 78aac20
+     - voxel
+     - synthesis
+     - 3 (estimate)
+     -
+     -
+     -
+     -
+     - 32,589
+     - 5,874
+   * - :doc:`r01_sizing`
+     - 78aac20
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 7,327
+     - 1,097
