@@ -133,7 +133,7 @@ the sum never overflow.
 Frame plan
 ----------
 
-For a frame of ``N`` points and the run depth ``D`` (``RUN_DEPTH``, 16), the
+For a frame of ``N`` points and the run depth ``D`` (``RUN_DEPTH``, 8), the
 top computes the plan at START:
 
 .. list-table::
@@ -516,3 +516,572 @@ With one request outstanding, a leaf gets 16 entries for each refill round
 trip of about 120 cycles, about 0.13 entries a cycle. A run that wins for a
 long stretch therefore slows the merge. Input already in Morton order is this
 slow case, and the testbench measures it.
+
+Cells and area
+--------------
+
+The synthesis tables below are taken at a run depth of 8, with clock gates
+inferred for every register enable of 16 bits or more. Areas are in um2 and
+count the SRAMs at their Liberty area of 275.2 um2 each.
+
+Lane partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area
+   * - ``lane_leaf`` (8), with their SRAMs
+     - 10,220
+     - 3,088
+     - 3,810.8
+   * - ``lane_run_former``
+     - 5,506
+     - 2,119
+     - 973.8
+   * - ``lane_merge_tree``
+     - 3,242
+     - 1,002
+     - 512.9
+   * - ``lane_quantizer``
+     - 2,526
+     - 356
+     - 357.4
+   * - port registers, request arbiter and root clock gate
+     - 1,364
+     - 222
+     - 155.7
+   * - ``gemlik_lane``, planned 23,000 cells
+     - 22,858
+     - 6,787
+     - 5,810.6
+
+Voxel partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area
+   * - ``voxel_refill``
+     - 7,925
+     - 3,246
+     - 1,482.8
+   * - ``voxel_root_merge``
+     - 7,499
+     - 4,875
+     - 1,739.8
+   * - ``voxel_divider``
+     - 6,419
+     - 2,450
+     - 1,043.1
+   * - ``voxel_writeback``
+     - 2,179
+     - 510
+     - 319.1
+   * - ``voxel_accumulate``
+     - 674
+     - 229
+     - 113.8
+   * - ``voxel_skid`` (5), register slices on the memory channels
+     - 3,579
+     - 1,324
+     - 626.2
+   * - port registers, idle logic and root clock gate
+     - 4,314
+     - 458
+     - 549.0
+   * - ``gemlik_voxel``, planned 20,000 cells
+     - 32,589
+     - 13,092
+     - 5,873.8
+
+Top, without the partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area
+   * - ``top_mem_slice``
+     - 3,026
+     - 1,331
+     - 547.7
+   * - ``top_ahb_regs``
+     - 1,094
+     - 247
+     - 159.4
+   * - ``top_sequencer``
+     - 981
+     - 205
+     - 148.5
+   * - ``top_vox_slice``
+     - 543
+     - 261
+     - 102.3
+   * - ``top_cdc``
+     - 294
+     - 213
+     - 69.7
+   * - ``top_reset_sync`` and the slice clock gate
+     - 5
+     - 2
+     - 1.1
+   * - other logic
+     - 1,384
+     - 0
+     - 68.5
+   * - ``gemlik_vms``, planned 9,000 cells
+     - 7,327
+     - 2,259
+     - 1,097.2
+
+The lane is within its plan, and its eight SRAMs take 2,202 um2 of its area.
+The voxel partition is 63% over its planned 20,000 cells because it holds the
+storage that this plan requires. The four lane FIFOs of ``LANE_FIFO_DEPTH``
+entries hold 4,212 flops, the sixteen divider stages 2,450 and the refill
+scheduler's fetch table and lane buffers 3,246. These 9,908 flops and their
+write enables alone come to about half of the planned count, and the count is
+reported as it stands. With four lanes the design has 131,348 cells against
+the planned 121,000.
+
+Partition outlines
+------------------
+
+The floorplan of a partition sizes its core from the netlist that it reads. It
+sums the area of every cell and macro, counting each flop at the area of its
+scan twin because the flops are swapped to scan flops after the floorplan, and
+divides the sum by the target utilization. The core takes the plan's aspect
+ratio in whole rows of 0.27 um and sites of 0.054 um, and the die adds 1.08 um
+on every side. A new netlist therefore gives a new outline, and the top reads
+it from the partition's LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Voxel partition
+   * - Cells and SRAMs, flops at scan flop size
+     - 6,351 um2
+     - 6,828 um2
+   * - Target utilization
+     - 52%
+     - 58%
+   * - Aspect ratio, width to height
+     - 146 to 80
+     - 70 to 123
+   * - Core
+     - 149.310 x 81.810 um (2,765 sites, 303 rows)
+     - 81.810 x 143.910 um (1,515 sites, 533 rows)
+   * - Die
+     - 151.470 x 83.970 um
+     - 83.970 x 146.070 um
+   * - Utilization after placement
+     - 53.6%
+     - 60.3%
+   * - Range accepted by the placement check
+     - 48% to 58%
+     - 52% to 64%
+
+The SRAMs count at their LEF footprint of 8.36 x 33.6 um, 2,247 um2 for the
+eight of a lane. The utilization after placement is cell and macro area over
+core area on the placed design, which includes the buffers of the repair step.
+
+The top is built from three columns. The west and east columns hold two lanes
+each. The middle column holds a band of 48 rows (12.96 um) along the south
+edge for the memory register slices, the voxel partition above it, a channel,
+and at least 48 rows for the top's control logic. Columns stand 10.8 um apart
+and 2.16 um from the die edge, and the two lanes of a column are 10.8 um
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Sum
+     - Size
+   * - Lane column
+     - 2 x 83.970 + 10.8
+     - 178.740 um
+   * - Middle column
+     - 12.96 + 146.070 + 10.8 + 12.96
+     - 182.790 um
+   * - Die height
+     - 2 x 2.16 + 182.790
+     - 187.110 um
+   * - Die width
+     - 2 x 2.16 + 2 x 151.470 + 83.970 + 2 x 10.8
+     - 412.830 um
+
+The top's outline is 412.83 x 187.11 um, or 2.2 to 1, and every channel is
+10.8 um wide, within the 12 um that the specification allows. The middle
+column sets the height, and the lanes are centred in their columns. Note that
+the top's present floorplan database was built from earlier partition views
+(lane 164.700 x 91.260 um, voxel partition 91.152 x 158.760 um), which gave
+446.472 x 199.800 um.
+
+Floorplan
+---------
+
+Lane partition
+~~~~~~~~~~~~~~
+
+The eight SRAMs form a band along the north edge of the lane core, with its
+bottom on an M4 track so that the SRAM pins meet the routing grid. Leaves 2k
+and 2k+1 feed one first-level node, and their SRAMs form a pair whose pin
+edges face each other across an 18 um pin channel. The even leaf's SRAM is
+mirrored about the vertical axis to face east and the odd one faces west. The
+four pairs stand back to back from west to east at a pitch of 34.72 um, and
+the band ends 10.4 um short of the east edge of the core. Rows keep 2 um clear
+of the SRAMs. A strip of M5 blockage along each SRAM pin edge makes the router
+leave every SRAM pin on M4 first, because a via dropped onto a pin gets an M4
+patch that can come within spacing of the SRAM's M4 supply bars.
+
+Every signal pin of the lane is on its east edge, the short edge that faces
+the top's middle column, and the tree converges toward it. The pins alternate
+between M4 and M6 and run from 2.1 um to 81.9 um in six groups with 1 um gaps.
+From the south the groups are the output stream and credits, the refill
+requests, the run lengths, the clock, reset and scan pins, the input entries
+and stall, and the pass control and configuration beside the SRAM band.
+
+Voxel partition
+~~~~~~~~~~~~~~~
+
+The voxel partition stands between the lane columns, with its lane interfaces
+on its sides. Lanes 0 and 1 are on the west edge and lanes 2 and 3 on the east
+edge, and each lane's pins run from its output stream at the bottom to its
+input entries at the top. The two lanes of a side meet at 55% of the
+partition's height, where the channel between the lanes of a column meets the
+partition, and the voxel stream leaves the east edge there. The memory port is
+on the south edge, toward the top's memory slices. The pass control, clock,
+reset and scan pins are on the north edge, toward the top's control logic. The
+floorplan sets no placement regions. The placer draws the lane FIFOs and the
+root merge toward the side pins and the AXI logic toward the south edge.
+
+Top
+~~~
+
+The west column holds ``u_lane0`` over ``u_lane1`` and the east column holds
+``u_lane2`` over ``u_lane3``. ``u_voxel`` stands in the middle column on top
+of the slice band. The east lanes are mirrored about the vertical axis, so
+every lane's pin edge faces the middle column. No lane is mirrored about the
+horizontal axis, because the lane's M4 and M6 pin tracks have offsets that a
+flipped copy cannot meet on the top's tracks at the same time. The south lanes
+therefore keep their SRAM band on their north side, along the channel between
+the lanes of their column.
+
+AHB-Lite and ``irq`` enter from the west and the voxel stream leaves to the
+east, each through a stretch of 24 um centred on the channel between its
+column's lanes. The memory port is on the south edge under the voxel
+partition, and the clocks, the core reset and the scan pins are on the north
+edge over the middle column. Rows keep 1 um clear of the partitions.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Ports
+     - Pins by layer
+   * - Lane
+     - east
+     - every signal port
+     - M4 153, M6 151
+   * - Voxel partition
+     - west
+     - lanes 0 and 1
+     - M4 342
+   * - Voxel partition
+     - east
+     - lanes 2 and 3, voxel stream
+     - M4 473
+   * - Voxel partition
+     - south
+     - memory port
+     - M3 335, M5 333
+   * - Voxel partition
+     - north
+     - pass control, clock, reset, scan
+     - M3 92, M5 91
+   * - Top
+     - west
+     - AHB-Lite, ``hclk``, ``hresetn``, ``irq``
+     - M4 45, M6 44
+   * - Top
+     - east
+     - voxel stream
+     - M4 66, M6 65
+   * - Top
+     - south
+     - memory port
+     - M5 335, M7 333
+   * - Top
+     - north
+     - ``clk_core``, ``rst_core_n``, scan
+     - M5 45, M7 45
+
+Every level has its supply pins on its top supply layer and no signal pin off
+the edges listed.
+
+Credit loop and lane FIFO depth
+-------------------------------
+
+A lane sends an entry or a mark only while it holds a credit, and it gets the
+credit back once the voxel partition has popped the token from that lane's
+FIFO. If a credit taken in cycle n is back in the lane's counter in cycle n +
+L, a lane needs L credits, and so L FIFO entries, to send one token a cycle.
+
+In a merge pass the root merge can pop a token in the first cycle that it is
+in the FIFO. In pass 0 the write-back packs each beat from four entries of one
+lane, and it takes the lanes in the order 0, 1, 2 and 3, because beat b of a
+quad belongs to lane b mod 4. The four lanes send in the same cycles, since
+every point beat feeds all of them. Lane 0's beat is packed as soon as its
+fourth entry is in the FIFO, and lane 3's beat follows those of lanes 0, 1 and
+2. The first of lane 3's four entries therefore waits for the other three to
+be sent and for the three beats ahead of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the loop
+     - Merge pass
+     - Pass 0, lane 3
+   * - Sending the other three entries of the beat
+     - 0
+     - 3
+   * - Lane output register, voxel input register, FIFO write
+     - 3
+     - 3
+   * - Beats of lanes 0, 1 and 2
+     - 0
+     - 3
+   * - Voxel credit register, lane credit register, credit counter
+     - 3
+     - 3
+   * - Loop, in cycles
+     - 6
+     - 12
+
+``LANE_FIFO_DEPTH`` = 16 covers the pass 0 loop of 12 cycles with 4 credits to
+spare. With them a lane can go on sending for 4 cycles while the W channel
+holds the packer. Lane 3's FIFO holds at most 7 entries at full rate. In a
+merge pass a lane whose entries lose fills its FIFO and waits, which costs no
+throughput, because the root takes one entry a cycle from the four lanes
+together.
+
+Point stall slack
+-----------------
+
+The run former counts the points in the lane's input register, its quantizer
+and its skid FIFO of 16 slots, and raises its stall condition when the count
+reaches 16 - 1 - ``STALL_SLACK``, which is 7. At full rate the count is 6 (the
+input register, four quantizer stages and one skid slot). A lane stalls only
+when both run former banks are busy.
+
+The condition is registered onto ``in_stall``, and the voxel partition
+registers ``in_stall`` again before it holds the beat in its steer register.
+After ``in_stall`` rises, the lane therefore receives 2 more points, which are
+the one in the voxel partition's lane output register and the one that the
+steer register releases in the same cycle. The slot kept for the point already
+on the port when the condition rose is the 1 in the threshold. ``STALL_SLACK``
+= 8 covers the 2 points with 6 to spare, and the skid FIFO holds at most 10
+entries.
+
+Leaf read path
+--------------
+
+A leaf reads one word a cycle from its ring while its head FIFO has a free
+slot, and a read in flight counts as a held slot. The word that replaces a
+popped head moves as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - n
+     - the tree pops the head, and the next held entry moves up
+   * - n + 1
+     - with the head count fallen, the leaf reads the SRAM at its read
+       address register
+   * - n + 2
+     - the SRAM drives the word, which is written into the head FIFO at the
+       end of the cycle
+   * - n + 3
+     - the word is in the head FIFO
+
+The replacement word is in the head FIFO 3 cycles after the pop, within the 4
+cycles that the specification allows. At one pop a cycle the FIFO settles at
+two held entries and one read in flight, so the tree finds a new head every
+cycle while the ring holds entries.
+
+The SRAM read takes one cycle. The SRAM drives its word 218 ps after its clock
+edge in its typical view, which is 240 ps with the 10% derate that the SDCs
+give the SRAM instead of 5%. The word passes the head FIFO's input select and
+the slot select into a head slot flop. After the 30 ps setup uncertainty this
+leaves about 730 ps for the two selects, the wire and the flop's setup. The
+read address comes straight from a register, and the read enable from the ring
+and head counters, against the SRAM's setup of 50 ps. These figures rest on
+the SRAM's typical-only model and are estimates. The SRAM clock pins are kept
+off the clock tree while it is built and then joined to the nearest register
+leaf. Each SRAM is then clocked with the registers around it.
+
+Port budgets
+------------
+
+Every partition port is registered on both sides. A path between two levels
+therefore runs from a flop in one level, through that level's port buffer and
+a wire in the top's channel, to a flop in the other level. The 1,000 ps cycle
+is split into the channel and two equal halves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Time
+   * - Channel wire with repeaters
+     - 160 ps
+   * - Clock arrival offset between two levels
+     - 40 ps
+   * - Sending level
+     - 400 ps
+   * - Receiving level
+     - 400 ps
+
+The longest lane to voxel partition route is taken as about 250 um. Timed with
+repeaters at SS, such a route takes up to 194 ps on M4 from the input of the
+driving buffer to the output of the receiving one, of which the two end
+buffers (about 27 ps each) belong to the levels. The channel itself takes up
+to 140 ps on M4 and 110 ps on M6, rounded up to 160 ps for the 5% derate and
+the slew of long routes. The remaining 40 ps cover the clock offset between
+two levels, whose trees are built apart.
+
+Each level keeps its 400 ps for its clock to output (about 60 ps for a
+DFFHQNx1 at SS), its wire and its port buffer on the sending side, or for the
+port buffer, wire and setup on the receiving side. Every partition port has an
+input or output delay of 600 ps (max) and 0 (min). The delays are measured
+from the mean clock arrival at the level's registers, to keep the level's own
+insertion delay out of the budget. The min of 0 keeps the sender's clock to
+output (at least 25 ps at the fast corner) as hold margin against the clock
+offset. The same 600 ps apply in shift mode, because the wires do not get
+slower with the clock. The voxel partition's memory port and voxel stream take
+the same budget, since they meet the top's register slices.
+
+The top's port budgets in functional mode are the specification's for the
+three interfaces and 20% of the clock period for the rest, all from the mean
+clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay (max)
+   * - ``mem_*``
+     - 550 ps
+   * - ``vox_*``
+     - 400 ps
+   * - ``ahb_*``, ``irq``
+     - 1,250 ps
+   * - ``rst_core_n``
+     - 200 ps, and at most 500 ps to the reset synchronizer
+   * - ``hresetn``
+     - 500 ps
+   * - ``scan_en``, ``test_mode`` and the scan chains on ``clk_core``
+     - 200 ps
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - 500 ps
+
+In shift mode every port of the top has 2,000 ps, which is 20% of the 10 ns
+shift clock. Every min delay is 0. Paths between ``clk_core`` and ``hclk`` are
+bounded to 1,000 ps without clock latency, and their hold is not checked.
+
+Power grid, spares and scan
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Supply pins
+     - Signal layers
+     - Clock layers
+   * - Lane
+     - M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch), M6 straps
+       (0.288 um, 5.4 um pitch), M5 straps at 2.16 um over the SRAMs' M4 bars
+     - M6 straps
+     - M2 to M6
+     - M4 to M6
+   * - Voxel partition
+     - M1 and M2 rails, M5 straps (0.12 um, 2.7 um pitch)
+     - M5 straps
+     - M2 to M5
+     - M4 to M5
+   * - Top
+     - M1 and M2 rails, M5 and M6 straps as in the lane, M7 straps
+       (0.288 um, 8.64 um pitch)
+     - M7 straps
+     - M2 to M7
+     - M4 to M7
+
+The top joins the lanes where its M7 straps cross their M6 pins, and it lays
+M6 straps over the voxel partition to join its M5 pins to M7. The
+specification's static IR drop of 2.5% per rail is shared between the levels,
+because the drop inside a partition adds to the drop of the top's grid at the
+partition's pins. Each partition may drop 1.5% and the top's grid 1.0%. Each
+SRAM is counted at 2 mW (estimate), which makes 16 mW for the SRAMs of a lane.
+
+Spare cells are at least 2% of each level's standard cell area. They stand in
+clusters on a grid over the core, whose step is chosen so that one set of
+spares per cluster reaches 2%, at most 40 um. A cluster stands near the centre
+of its tile, and with a step of 40 um a cell is at most half a tile's diagonal
+(28.3 um) from that centre, within the 30 um that the specification allows.
+The spare check measures the true distance. A tile that lies under macros gets
+no cluster, and clusters keep clear of the SRAMs (3 um) and of the partitions
+at the top (1.5 um). A cluster has a tie cell and its sets. A set holds two
+each of NAND2, NOR2 and INV, one each of NAND3, NOR3, AOI22, OAI22, AO22, XOR2
+and XNOR2, and scan flops, two on ``clk_core`` in a partition, and one on
+``clk_core`` and one on ``hclk`` at the top. Each spare flop hangs on the leaf
+net that clocks most registers of its clock and is spliced into a chain of
+that clock. The routed lane has 58 clusters with 2.86% of its cell area and no
+cell farther than 10.6 um from a cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+     - Length
+   * - Lane
+     - 8
+     - ``clk_core``
+     - 848 to 849 flops, 862 to 863 with the spares
+   * - Voxel partition
+     - 8
+     - ``clk_core``
+     - 1,636 to 1,637 flops before the spares
+   * - Top
+     - 2
+     - ``clk_core``
+     - balanced with each other
+   * - Top
+     - 1
+     - ``hclk``
+     - every ``hclk`` flop
+
+Every flop is swapped to its scan twin after the floorplan, and the chains
+are stitched by location after placement. The chains of one clock in a level
+are balanced to within one flop. At the top the first stages of the four
+synchronizers stay plain flops and are on no chain. The RTL ties every
+``scan_out`` low, because the chains exist only in the layout netlists.
