@@ -27,6 +27,25 @@
   "bench": {
     "top": "gemlik_vms_tb",
     "files": [
+      "rtl/voxel_skid.sv",
+      "rtl/voxel_root_merge.sv",
+      "rtl/voxel_accumulate.sv",
+      "rtl/voxel_divider.sv",
+      "rtl/voxel_refill.sv",
+      "rtl/voxel_writeback.sv",
+      "rtl/gemlik_voxel.sv",
+      "rtl/top_sync.sv",
+      "rtl/top_reset_sync.sv",
+      "rtl/top_ahb_regs.sv",
+      "rtl/top_cdc.sv",
+      "rtl/top_sequencer.sv",
+      "rtl/top_mem_slice.sv",
+      "rtl/top_vox_slice.sv",
+      "rtl/gemlik_vms.sv",
+      "tb/gemlik_tb_memory.sv",
+      "tb/gemlik_tb_traffic.sv",
+      "tb/gemlik_tb_voxel_sink.sv",
+      "tb/gemlik_tb_ahb_manager.sv",
       "tb/gemlik_vms_tb.sv"
     ],
     "inc": [],
@@ -35,12 +54,25 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=morton",
+      "+test=counts",
+      "+test=slverr +inject_resp=slverr",
+      "+test=decerr +inject_resp=decerr",
+      "+test=core_reset",
+      "+test=hclk_reset",
+      "+test=stalls +mem_reorder=2 +arready_pct=60 +awready_pct=50 +wready_pct=70 +arready_hold=40 +arready_every=700 +vox_pct=60 +vox_hold=300 +vox_every=2500",
+      "+test=ahb",
+      "+test=boundary +mem_reorder=1"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0"
   },
   "spec": "doc/plan.rst",
   "model": "model/gemlik_model.py",
-  "macros": [],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "mk/flow.mk",

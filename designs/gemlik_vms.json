@@ -47,6 +47,10 @@
   "bench": {
     "top": "gemlik_vms_tb",
     "files": [
+      "tb/gemlik_tb_memory.sv",
+      "tb/gemlik_tb_traffic.sv",
+      "tb/gemlik_tb_voxel_sink.sv",
+      "tb/gemlik_tb_ahb_manager.sv",
       "tb/gemlik_vms_tb.sv"
     ],
     "inc": [],
@@ -55,12 +59,26 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=morton",
+      "+test=counts",
+      "+test=slverr +inject_resp=slverr",
+      "+test=decerr +inject_resp=decerr",
+      "+test=core_reset",
+      "+test=hclk_reset",
+      "+test=stalls +mem_reorder=2 +arready_pct=60 +awready_pct=50 +wready_pct=70 +arready_hold=40 +arready_every=700 +vox_pct=60 +vox_hold=300 +vox_every=2500",
+      "+test=ahb",
+      "+test=boundary +mem_reorder=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/gemlik_model.py",
-  "macros": [],
+  "macros": [
+    "fakeregfile_128x64",
+    "gemlik_lane",
+    "gemlik_voxel"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "mk/flow.mk",

@@ -24,3 +24,12 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Partition ports: registered on both sides, 200 ps of channel and clock
+# offset at the top, 400 ps for each level's side of the path
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
