@@ -1,9 +1,10 @@
 # Partition views for the top
 
-# Write the LEF abstract and the slow-corner timing model of a placed partition
+# Write the timing model of a routed partition at one corner, and at SS its LEF abstract
 # The model is timed from a copy of the constraints without set_driving_cell, because a
-# driver on the clock port would be counted into every arc of the model.
-proc write_partition_views {design sdc stage_dir} {
+# driver on the clock port would be counted into every arc of the model. Only one corner
+# is loaded in the session, so no arc takes another corner's delays.
+proc write_partition_views {design sdc stage_dir corner} {
   set plain_sdc $stage_dir/views/${design}_views.sdc
   file mkdir $stage_dir/views
   set source [open $sdc]
@@ -16,9 +17,22 @@ proc write_partition_views {design sdc stage_dir} {
   close $source
   close $target
 
+  # Time the built tree on extracted wires
+  set ::clock_tree_built 1
   read_checked_sdc $plain_sdc
-  estimate_parasitics -placement
-  write_abstract_lef -bloat_occupied_layers $stage_dir/views/$design.lef
-  write_timing_model -library_name ${design}_ss $stage_dir/views/${design}_ss.lib
-  puts "views: $stage_dir/views/$design.lef and ${design}_ss.lib"
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $stage_dir/views/${design}_[string tolower $corner].spef
+  read_spef $stage_dir/views/${design}_[string tolower $corner].spef
+  report_clock_latency -digits 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $stage_dir/views/$design.lef
+    puts "views: $stage_dir/views/$design.lef"
+  }
+  set library ${design}_[string tolower $corner]
+  write_timing_model -library_name $library $stage_dir/views/$library.lib
+  puts "views: $stage_dir/views/$library.lib"
 }

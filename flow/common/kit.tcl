@@ -30,19 +30,37 @@ proc read_kit_lefs {netlist macro_lefs} {
   }
 }
 
-# Read slow-corner timing views
-proc read_kit_libs {netlist macro_libs} {
+# List a corner's cell timing views for the flavours that the netlist uses
+proc kit_lib_files {netlist corner} {
   set lib_dir $::platform/lib/NLDM
+  set files {}
   foreach {tag name} [netlist_flavours $netlist] {
-    puts "kit: $name cells at SS"
     foreach group {AO OA SIMPLE} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${name}_SS_nldm_211120.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_${group}_${name}_${corner}_nldm_211120.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${name}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${name}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
   }
-  foreach lib $macro_libs {
+  return $files
+}
+
+# Read the timing views of one corner, slow by default
+proc read_kit_libs {netlist macro_libs {corner SS}} {
+  puts "kit: [join [dict values [netlist_flavours $netlist]] {, }] cells at $corner"
+  foreach lib [concat [kit_lib_files $netlist $corner] $macro_libs] {
     read_liberty $lib
+  }
+}
+
+# Read the slow and fast corners into one session
+# macro_libs holds the macro views of each corner, keyed SS and FF.
+proc read_kit_corners {netlist macro_libs} {
+  define_corners slow fast
+  foreach {name corner} {slow SS fast FF} {
+    puts "kit: corner $name at $corner"
+    foreach lib [concat [kit_lib_files $netlist $corner] [dict get $macro_libs $corner]] {
+      read_liberty -corner $name $lib
+    }
   }
 }
 

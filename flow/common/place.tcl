@@ -13,6 +13,25 @@ check_constrained_endpoints $stage_dir/reports/place_unconstrained.rpt
 global_placement -incremental -timing_driven -density $place_density
 puts "place: global placement done"
 
+# Buffer the ports
+# Sign-off wants a buffer between each switching port and the logic behind it. Setup
+# repair takes buffers out of late paths, so the port buffers are held.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "place: $port_buffers port buffers held"
+
 # Repair slew, load and fanout
 # This also builds the scan_en buffer tree.
 estimate_parasitics -placement

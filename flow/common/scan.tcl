@@ -64,11 +64,41 @@ proc driving_flop {net} {
   return ""
 }
 
+# Tell whether a flop feeds exactly one other flop, through buffers and inverters alone
+proc feeds_one_flop {inst} {
+  set net [[$inst findITerm QN] getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set cell [[lindex $loads 0] getInst]
+    if {[[$cell getMaster] isSequential]} {
+      return [expr {[[[lindex $loads 0] getMTerm] getName] eq "D"}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+      return 0
+    }
+    set net [[$cell findITerm Y] getNet]
+  }
+  return 0
+}
+
 # Find the first stages of synchronizers
-# A flop counts as one when its D comes from a flop of another clock through no logic.
+# A flop counts as one when its D comes from a flop of another clock through no logic and
+# it feeds the next stage and nothing else. Held data of a handshake, which fans out, is
+# left to the chains.
 proc synchronizer_first_stages {flops} {
   set stages {}
   foreach inst $flops {
+    if {![feeds_one_flop $inst]} {
+      continue
+    }
     set source [driving_flop [[$inst findITerm D] getNet]]
     if {$source eq "" || [$source findITerm CLK] eq "NULL"} {
       continue

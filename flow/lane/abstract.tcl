@@ -3,7 +3,9 @@
 source flow/lane/setup.tcl
 source flow/common/abstract.tcl
 
-read_kit_libs $netlist $sram_libs
-read_db $stage_dir/place.odb
+# Load the routed partition at the corner of this session
+set corner $::env(VIEW_CORNER)
+read_kit_libs $netlist $sram_libs $corner
+read_db $stage_dir/final.odb
 set_kit_rules
-write_partition_views $design $sdc $stage_dir
+write_partition_views $design $sdc $stage_dir $corner

@@ -3,6 +3,7 @@
 source flow/lane/setup.tcl
 source flow/common/pins.tcl
 source flow/common/floorplan.tcl
+source flow/common/test_gates.tcl
 
 # Read the netlist
 read_kit_lefs $netlist $sram_lefs
@@ -65,6 +66,25 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # Build the power grid
 source flow/lane/pdn.tcl
 
+# Keep M5 off the SRAM pin edges
+# A V4 via dropped on an SRAM pin gets an M4 patch that can reach into the macro, within
+# corner spacing of its M4 supply bars. A strip of M5 blockage along each pin edge, added
+# after the grid so that no strap is cut, makes the router leave every pin on M4 first.
+set units [$block getDbUnitsPerMicron]
+dict for {leaf inst} $leaf_srams {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set edge [$box xMax]
+    set strip [list [expr {$edge - round(0.2 * $units)}] [expr {$edge + round(0.4 * $units)}]]
+  } else {
+    set edge [$box xMin]
+    set strip [list [expr {$edge - round(0.4 * $units)}] [expr {$edge + round(0.2 * $units)}]]
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+    [lindex $strip 0] [$box yMin] [lindex $strip 1] [$box yMax]
+}
+puts "floorplan: M5 kept off [dict size $leaf_srams] SRAM pin edges"
+
 # Place pins on the east edge by interface
 # The outputs to the voxel partition come first from the south, the configuration last,
 # beside the SRAM band. Layers M4 and M6 take turns.
@@ -79,6 +99,7 @@ place_edge_groups right [expr {$margin + 1.0}] [expr {$margin + $core_height - 1
 
 # Swap flops to scan flops
 scan_swap_flops scan_en
+connect_gate_test_pins test_mode
 global_connect
 
 # Check and save

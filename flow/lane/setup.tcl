@@ -14,3 +14,7 @@ set sram_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib]
 
 # Scan chains, by clock port
 set scan_chains {clk_core 8}
+
+# Routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6

@@ -3,6 +3,7 @@
 source flow/top/setup.tcl
 source flow/common/pins.tcl
 source flow/common/floorplan.tcl
+source flow/common/test_gates.tcl
 
 # Read the netlist and the partition views
 read_kit_lefs $netlist $partition_lefs
@@ -94,6 +95,7 @@ place_edge_groups top [expr {$middle - $channel / 2}] [expr {$middle + $voxel_wi
 
 # Swap flops to scan flops
 scan_swap_flops scan_en
+connect_gate_test_pins test_mode
 global_connect
 
 # Check and save

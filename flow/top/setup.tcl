@@ -15,3 +15,11 @@ set partition_libs [list build/lane/views/gemlik_lane_ss.lib build/voxel/views/g
 # Scan chains, by clock port
 # Chains 0 and 1 run on clk_core and chain 2 on hclk; the partitions hold chains 3 to 42.
 set scan_chains {clk_core 2 hclk 1}
+
+# Timing views of the partitions at both corners
+set partition_corner_libs [dict create SS $partition_libs \
+  FF [list build/lane/views/gemlik_lane_ff.lib build/voxel/views/gemlik_voxel_ff.lib]]
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -3,6 +3,7 @@
 source flow/voxel/setup.tcl
 source flow/common/pins.tcl
 source flow/common/floorplan.tcl
+source flow/common/test_gates.tcl
 
 # Read the netlist
 read_kit_lefs $netlist {}
@@ -66,6 +67,7 @@ place_edge_groups top 1.0 [expr {$die_width - 1.0}] 0.5 {M3 M5} {
 
 # Swap flops to scan flops
 scan_swap_flops scan_en
+connect_gate_test_pins test_mode
 global_connect
 
 # Check and save

@@ -11,3 +11,7 @@ source flow/common/scan.tcl
 
 # Scan chains, by clock port
 set scan_chains {clk_core 8}
+
+# Routing layers
+set signal_layers M2-M5
+set clock_layers M4-M5

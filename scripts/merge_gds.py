@@ -1,0 +1,55 @@
+# GDS merge of a routed level
+
+import re
+import sys
+
+import pya
+
+# Read the routed DEF with the technology's layer map
+# Only the technology LEF is given, so every cell of the DEF arrives as an empty cell
+# that the cell libraries then fill. Its path is given in full, because the kit's LEF path
+# counts from the DEF's folder, and the signal vias would be lost without a word.
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = [lef]
+config.read_lef_with_def = False
+options.lefdef_config = config
+
+layout = pya.Layout()
+layout.read(def_file, options)
+design = layout.top_cell()
+print(f"merge_gds: {design.name} read, {layout.cells()} cells")
+
+# Fill the cells from the cell libraries and the partitions
+for path in gds.split():
+    layout.read(path)
+    print(f"merge_gds: read {path}")
+
+# Keep only the design's tree
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != design.cell_index():
+        cell.prune_cell()
+
+# Fail on a used cell without a layout, unless its name is allowed to stay empty
+allowed = re.compile(empty) if empty else None
+missing = []
+stubs = []
+for index in design.called_cells():
+    cell = layout.cell(index)
+    if cell.is_empty() or cell.bbox().empty():
+        if allowed and allowed.fullmatch(cell.name):
+            stubs.append(cell.name)
+        else:
+            missing.append(cell.name)
+for name in sorted(stubs):
+    print(f"merge_gds: {name} stays an empty stub")
+if missing:
+    print(f"merge_gds: no layout for {', '.join(sorted(missing))}")
+    sys.exit(1)
+
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+layout.write(out, save_options)
+print(f"merge_gds: wrote {out}")
