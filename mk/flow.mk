@@ -153,7 +153,7 @@ build/$(1)/reports/final_spares.txt: build/$(1)/final.odb scripts/check_spares.p
 build/$(1)/final.gds: build/$(1)/final.odb build/$(1)/reports/final_spares.txt scripts/merge_gds.py $(6)
 	@echo "flow: $(1) GDS"
 	set -o pipefail; $$(KLAYOUT) -zz -r scripts/merge_gds.py -rd tech=$$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lef=$$(firstword $$(KIT_LEFS)) -rd def_file=build/$(1)/final.def -rd gds="$$(KIT_GDS) $(6)" -rd empty='$$(GDS_ALLOW_EMPTY)' \
+	  -rd lef="$$(KIT_LEFS) $$(sort $$(filter %.lef,$(3) $(4)))" -rd def_file=build/$(1)/final.def -rd gds="$$(KIT_GDS) $(6)" -rd empty='$$(GDS_ALLOW_EMPTY)' \
 	  -rd out=$$@.partial 2>&1 | tee build/$(1)/logs/gds.log
 	mv $$@.partial $$@
 

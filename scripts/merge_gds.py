@@ -6,15 +6,17 @@ import sys
 import pya
 
 # Read the routed DEF with the technology's layer map
-# Only the technology LEF is given, so every cell of the DEF arrives as an empty cell
-# that the cell libraries then fill. Its path is given in full, because the kit's LEF path
-# counts from the DEF's folder, and the signal vias would be lost without a word.
+# The cell LEFs give each master its size, which a flipped placement needs, and
+# the macros stay empty cells that the cell libraries then fill. The paths are
+# given in full, because the kit's LEF paths count from the DEF's folder, and
+# the signal vias would be lost without a word.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = [lef]
+config.lef_files = lef.split()
 config.read_lef_with_def = False
+config.macro_resolution_mode = 2
 options.lefdef_config = config
 
 layout = pya.Layout()
