@@ -75,3 +75,58 @@ Areas are standard-cell area in um2 without the SRAMs.
      -
      - 7,327
      - 1,097
+   * - :doc:`r02_lane_route`
+     - flow before fea9bcb
+     - lane
+     - detailed route
+     - +18.5 (global route)
+     - 0
+     - +8.4
+     - 0
+     - 1,127
+     - 32,214
+     - 
+   * - :doc:`r03_levels_route`
+     - fea9bcb
+     - lane
+     - final
+     - +41.7
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 
+     - 4,798
+   * - :doc:`r03_levels_route`
+     - fea9bcb
+     - voxel
+     - final
+     - +18.9
+     - 0
+     - +12.4
+     - 35 (first route)
+     - 0
+     - 
+     - 8,203
+   * - :doc:`r03_levels_route`
+     - fea9bcb
+     - top
+     - final
+     - +17.3
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 
+     - 2,144
+   * - :doc:`r04_gds_merge`
+     - 537d0f6
+     - lane
+     - sign-off checks
+     - +49.3
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 22,850
+     - 4,798
