@@ -1,0 +1,1115 @@
+// Gemlik-VMS top-level testbench
+
+module gemlik_vms_tb;
+  import gemlik_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_PENDING = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] REG_POINT_ADDR_LO = 12'h014;
+  localparam logic [11:0] REG_POINT_ADDR_HI = 12'h018;
+  localparam logic [11:0] REG_POINT_COUNT = 12'h01C;
+  localparam logic [11:0] REG_SCRATCH0_LO = 12'h020;
+  localparam logic [11:0] REG_SCRATCH0_HI = 12'h024;
+  localparam logic [11:0] REG_SCRATCH1_LO = 12'h028;
+  localparam logic [11:0] REG_SCRATCH1_HI = 12'h02C;
+  localparam logic [11:0] REG_ORIGIN_XY = 12'h030;
+  localparam logic [11:0] REG_ORIGIN_Z = 12'h034;
+  localparam logic [11:0] REG_SCALE = 12'h038;
+  localparam logic [11:0] REG_PARAM = 12'h03C;
+
+  localparam logic [31:0] DESIGN_ID = 32'h474D_5601;
+  localparam logic [31:0] STATUS_BUSY = 32'h1;
+  localparam logic [31:0] STATUS_DONE = 32'h2;
+  localparam logic [31:0] STATUS_ERROR = 32'h4;
+  localparam logic [31:0] IRQ_DONE = 32'h1;
+  localparam logic [31:0] IRQ_FAILED = 32'h2;
+  localparam int CODE_ZERO_COUNT = 1;
+  localparam int CODE_SLVERR = 2;
+  localparam int CODE_DECERR = 3;
+  localparam int CODE_CORE_RESET = 4;
+
+  // clocks and resets
+  logic        clk_core;
+  logic        hclk;
+  logic        rst_core_n;
+  logic        hresetn;
+  logic [63:0] core_cycle;
+  real         period_ns;
+  realtime     core_half;
+
+  // design ports
+  logic         mem_arvalid;
+  logic         mem_arready;
+  logic [5:0]   mem_arid;
+  logic [39:0]  mem_araddr;
+  logic [7:0]   mem_arlen;
+  logic         mem_rvalid;
+  logic         mem_rready;
+  logic [5:0]   mem_rid;
+  logic [255:0] mem_rdata;
+  logic [1:0]   mem_rresp;
+  logic         mem_rlast;
+  logic         mem_awvalid;
+  logic         mem_awready;
+  logic [39:0]  mem_awaddr;
+  logic [7:0]   mem_awlen;
+  logic         mem_wvalid;
+  logic         mem_wready;
+  logic [255:0] mem_wdata;
+  logic [31:0]  mem_wstrb;
+  logic         mem_wlast;
+  logic         mem_bvalid;
+  logic         mem_bready;
+  logic [1:0]   mem_bresp;
+  logic         vox_tvalid;
+  logic         vox_tready;
+  logic [127:0] vox_tdata;
+  logic         vox_tlast;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         irq;
+  logic [42:0]  scan_out;
+  logic [7:0]   pass_index;
+  logic         error_seen;
+
+  // current case
+  string        case_name;
+  int           case_points;
+  logic [15:0]  case_origin_x;
+  logic [15:0]  case_origin_y;
+  logic [15:0]  case_origin_z;
+  logic [15:0]  case_scale;
+  logic [39:0]  case_point_addr;
+  logic [39:0]  case_scratch0;
+  logic [39:0]  case_scratch1;
+  int           case_depth;
+  int           case_quads;
+  int           case_passes;
+  int           case_fanin;
+  logic [63:0]  case_words [$];
+  int           case_pass_runs [$];
+  int           case_run_lengths [$];
+  logic [63:0]  case_entries [$];
+  logic [127:0] case_voxels [$];
+
+  string        test_name;
+  int           run_limit;
+  longint       frame_started;
+  realtime      busy_started;
+  int           frames_run;
+
+  gemlik_vms dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (43'd0),
+    .scan_out      (scan_out),
+    .mem_arvalid   (mem_arvalid),
+    .mem_arready   (mem_arready),
+    .mem_arid      (mem_arid),
+    .mem_araddr    (mem_araddr),
+    .mem_arlen     (mem_arlen),
+    .mem_rvalid    (mem_rvalid),
+    .mem_rready    (mem_rready),
+    .mem_rid       (mem_rid),
+    .mem_rdata     (mem_rdata),
+    .mem_rresp     (mem_rresp),
+    .mem_rlast     (mem_rlast),
+    .mem_awvalid   (mem_awvalid),
+    .mem_awready   (mem_awready),
+    .mem_awaddr    (mem_awaddr),
+    .mem_awlen     (mem_awlen),
+    .mem_wvalid    (mem_wvalid),
+    .mem_wready    (mem_wready),
+    .mem_wdata     (mem_wdata),
+    .mem_wstrb     (mem_wstrb),
+    .mem_wlast     (mem_wlast),
+    .mem_bvalid    (mem_bvalid),
+    .mem_bready    (mem_bready),
+    .mem_bresp     (mem_bresp),
+    .vox_tvalid    (vox_tvalid),
+    .vox_tready    (vox_tready),
+    .vox_tdata     (vox_tdata),
+    .vox_tlast     (vox_tlast),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq)
+  );
+
+  gemlik_tb_memory u_memory (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .cycle      (core_cycle),
+    .pass_index (pass_index),
+    .arvalid    (mem_arvalid),
+    .arready    (mem_arready),
+    .arid       (mem_arid),
+    .araddr     (mem_araddr),
+    .arlen      (mem_arlen),
+    .rvalid     (mem_rvalid),
+    .rready     (mem_rready),
+    .rid        (mem_rid),
+    .rdata      (mem_rdata),
+    .rresp      (mem_rresp),
+    .rlast      (mem_rlast),
+    .awvalid    (mem_awvalid),
+    .awready    (mem_awready),
+    .awaddr     (mem_awaddr),
+    .awlen      (mem_awlen),
+    .wvalid     (mem_wvalid),
+    .wready     (mem_wready),
+    .wdata      (mem_wdata),
+    .wstrb      (mem_wstrb),
+    .wlast      (mem_wlast),
+    .bvalid     (mem_bvalid),
+    .bready     (mem_bready),
+    .bresp      (mem_bresp)
+  );
+
+  gemlik_tb_traffic u_traffic (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .cycle      (core_cycle),
+    .arvalid    (mem_arvalid),
+    .arready    (mem_arready),
+    .arid       (mem_arid),
+    .araddr     (mem_araddr),
+    .arlen      (mem_arlen),
+    .rvalid     (mem_rvalid),
+    .rready     (mem_rready),
+    .rid        (mem_rid),
+    .rresp      (mem_rresp),
+    .rlast      (mem_rlast),
+    .awvalid    (mem_awvalid),
+    .awready    (mem_awready),
+    .awaddr     (mem_awaddr),
+    .awlen      (mem_awlen),
+    .wvalid     (mem_wvalid),
+    .wready     (mem_wready),
+    .wdata      (mem_wdata),
+    .wstrb      (mem_wstrb),
+    .wlast      (mem_wlast),
+    .bvalid     (mem_bvalid),
+    .bready     (mem_bready),
+    .bresp      (mem_bresp),
+    .pass_index (pass_index),
+    .error_seen (error_seen)
+  );
+
+  gemlik_tb_voxel_sink u_sink (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .cycle      (core_cycle),
+    .error_seen (error_seen),
+    .tvalid     (vox_tvalid),
+    .tready     (vox_tready),
+    .tdata      (vox_tdata),
+    .tlast      (vox_tlast)
+  );
+
+  gemlik_tb_ahb_manager u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  // Start both resets asserted, so no output is judged before they act.
+  initial begin
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    core_cycle = '0;
+    frames_run = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    core_half = period_ns * 0.5ns;
+  end
+
+  // core clock
+  // verilator lint_off ZERODLY
+  initial begin
+    clk_core = 1'b0;
+    #(core_half);
+    forever begin
+      clk_core = 1'b1;
+      #(core_half);
+      clk_core = 1'b0;
+      #(core_half);
+    end
+  end
+  // verilator lint_on ZERODLY
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 64'd1;
+  end
+
+  // AHB clock at an offset that never meets the core edges at 1 ns
+  initial begin
+    hclk = 1'b0;
+    #0.37ns;
+    forever begin
+      hclk = 1'b1;
+      #1.25ns;
+      hclk = 1'b0;
+      #1.25ns;
+    end
+  end
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $fatal(1, "%s", reason);
+  endtask
+
+  // watchdog
+  initial begin
+    if (!$value$plusargs("watchdog=%d", run_limit)) begin
+      run_limit = 3_000_000;
+    end
+    repeat (run_limit) @(posedge clk_core);
+    fail($sformatf("watchdog: %s still running after %0d core cycles", test_name, run_limit));
+  end
+
+  // Read one case file written by the model.
+  task automatic load_case(input string name);
+    int handle;
+    string line;
+    string keyword;
+    string path;
+    int count;
+    logic [63:0] word;
+    logic [127:0] voxel;
+    path = {"tests/cases/", name, ".txt"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+    end
+    case_words.delete();
+    case_pass_runs.delete();
+    case_run_lengths.delete();
+    case_entries.delete();
+    case_voxels.delete();
+    keyword = "";
+    while (keyword != "end") begin
+      if ($fgets(line, handle) <= 0) begin
+        fail($sformatf("%s ends early", path));
+      end
+      keyword = "";
+      void'($sscanf(line, "%s", keyword));
+      if (keyword == "frame") begin
+        void'($sscanf(line, "frame %s", case_name));
+      end else if (keyword == "config") begin
+        void'($sscanf(line, "config %d %h %h %h %h %h %h %h", case_points, case_origin_x,
+                      case_origin_y, case_origin_z, case_scale, case_point_addr, case_scratch0,
+                      case_scratch1));
+      end else if (keyword == "plan") begin
+        void'($sscanf(line, "plan %d %d %d %d", case_depth, case_quads, case_passes, case_fanin));
+      end else if (keyword == "points") begin
+        void'($sscanf(line, "points %d", count));
+        repeat (count) begin
+          void'($fgets(line, handle));
+          void'($sscanf(line, "%h", word));
+          case_words.push_back(word);
+        end
+      end else if (keyword == "pass") begin
+        int pass;
+        int runs;
+        void'($sscanf(line, "pass %d %d", pass, runs));
+        case_pass_runs.push_back(runs);
+        repeat (runs) begin
+          void'($fgets(line, handle));
+          void'($sscanf(line, "run %d", count));
+          case_run_lengths.push_back(count);
+          repeat (count) begin
+            void'($fgets(line, handle));
+            void'($sscanf(line, "%h", word));
+            case_entries.push_back(word);
+          end
+        end
+      end else if (keyword == "voxels") begin
+        void'($sscanf(line, "voxels %d", count));
+        repeat (count) begin
+          void'($fgets(line, handle));
+          void'($sscanf(line, "%h", voxel));
+          case_voxels.push_back(voxel);
+        end
+      end
+    end
+    $fclose(handle);
+    if (case_depth != RUN_DEPTH) begin
+      fail($sformatf("%s was made for run depth %0d, the design has %0d: regenerate the cases",
+                     path, case_depth, RUN_DEPTH));
+    end
+    if (case_words.size() != case_points || case_pass_runs.size() != case_passes) begin
+      fail($sformatf("%s is inconsistent", path));
+    end
+  endtask
+
+  // register access
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    u_ahb.write_word(addr, data);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value, input string name);
+    u_ahb.expect_word(addr, value, name);
+  endtask
+
+  function automatic logic [31:0] failed_status(input int code);
+    return STATUS_ERROR | (32'(code) << 4);
+  endfunction
+
+  task automatic program_case();
+    reg_write(REG_POINT_ADDR_LO, case_point_addr[31:0]);
+    reg_write(REG_POINT_ADDR_HI, {24'd0, case_point_addr[39:32]});
+    reg_write(REG_POINT_COUNT, 32'(case_points));
+    reg_write(REG_SCRATCH0_LO, case_scratch0[31:0]);
+    reg_write(REG_SCRATCH0_HI, {24'd0, case_scratch0[39:32]});
+    reg_write(REG_SCRATCH1_LO, case_scratch1[31:0]);
+    reg_write(REG_SCRATCH1_HI, {24'd0, case_scratch1[39:32]});
+    reg_write(REG_ORIGIN_XY, {case_origin_y, case_origin_x});
+    reg_write(REG_ORIGIN_Z, {16'd0, case_origin_z});
+    reg_write(REG_SCALE, {16'd0, case_scale});
+  endtask
+
+  // Load memory, monitor and sink with the current case.
+  task automatic prepare_case();
+    u_memory.clear();
+    u_memory.load_points(case_point_addr, case_words);
+    u_traffic.begin_frame(case_name, case_points, case_depth, case_quads, case_passes, case_fanin,
+                          case_point_addr, case_scratch0, case_scratch1, case_pass_runs,
+                          case_run_lengths, case_entries);
+    u_sink.begin_frame(case_name, case_voxels);
+  endtask
+
+  task automatic start_frame();
+    logic [31:0] status;
+    reg_write(REG_CTRL, 32'h1);
+    frame_started = longint'(core_cycle);
+    busy_started = $realtime;
+    u_ahb.read_word(REG_STATUS, status);
+    if (status !== STATUS_BUSY) begin
+      fail($sformatf("%s: STATUS reads %h right after START, expected BUSY alone", case_name, status));
+    end
+    frames_run++;
+    $display("bench: %s started, %0d points, %0d quads, %0d merge passes of fan-in %0d, %0d voxels",
+             case_name, case_points, case_quads, case_passes, case_fanin, case_voxels.size());
+  endtask
+
+  task automatic wait_irq(input longint limit, input string what);
+    longint waited;
+    waited = 0;
+    while (irq !== 1'b1) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: no irq within %0d core cycles", what, limit));
+      end
+    end
+    @(posedge hclk);
+  endtask
+
+  function automatic longint frame_limit();
+    return 50_000 + 80 * longint'(case_points);
+  endfunction
+
+  // Sample irq one hclk edge on, so a register write that just completed has taken effect.
+  task automatic expect_irq(input logic level, input string when);
+    @(posedge hclk);
+    if (irq !== level) begin
+      fail($sformatf("irq is %b %s", irq, when));
+    end
+  endtask
+
+  task automatic clear_irq(input logic [31:0] bits);
+    reg_write(REG_IRQ_PENDING, bits);
+    reg_expect(REG_IRQ_PENDING, 32'h0, "IRQ_PENDING after clear");
+    expect_irq(1'b0, "after IRQ_PENDING is cleared");
+  endtask
+
+  task automatic finish_done();
+    reg_expect(REG_STATUS, STATUS_DONE, $sformatf("%s STATUS at the frame end", case_name));
+    reg_expect(REG_IRQ_PENDING, IRQ_DONE, $sformatf("%s IRQ_PENDING at the frame end", case_name));
+    u_traffic.end_frame(1'b1);
+    u_sink.end_frame(1'b1, 1'b0);
+    clear_irq(IRQ_DONE);
+    $display("bench: %s done and exact after %0d core cycles", case_name,
+             longint'(core_cycle) - frame_started);
+  endtask
+
+  task automatic finish_failed(input int code, input logic close_expected);
+    reg_expect(REG_STATUS, failed_status(code), $sformatf("%s STATUS after the error", case_name));
+    reg_expect(REG_IRQ_PENDING, IRQ_FAILED, $sformatf("%s IRQ_PENDING after the error", case_name));
+    u_traffic.end_frame(1'b0);
+    u_sink.end_frame(1'b0, close_expected);
+    clear_irq(IRQ_FAILED);
+    $display("bench: %s failed with code %0d as injected, drained after %0d core cycles", case_name,
+             code, longint'(core_cycle) - frame_started);
+  endtask
+
+  task automatic run_clean(input string name);
+    load_case(name);
+    program_case();
+    prepare_case();
+    start_frame();
+    wait_irq(frame_limit(), name);
+    finish_done();
+  endtask
+
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (20) @(posedge clk_core);
+
+    // release hclk synchronously, the core reset between core edges
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (30) @(posedge clk_core);
+    $display("bench: resets released, core cycle %0d", core_cycle);
+  endtask
+
+  // Hold until a pass has written some beats, so a reset or error lands mid-traffic.
+  task automatic wait_traffic(input int pass, input int beats);
+    longint waited;
+    waited = 0;
+    while (!(int'(pass_index) == pass && u_traffic.write_beats[pass] >= longint'(beats))) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > frame_limit()) begin
+        fail($sformatf("%s: pass %0d never wrote %0d beats", case_name, pass, beats));
+      end
+    end
+  endtask
+
+  task automatic print_figures();
+    longint entries;
+    longint cycles;
+
+    // Merge entries: strobed entries written by each merge pass that writes back, plus the
+    // point counts of the last pass's voxels, over the sum of each pass's first-to-last span.
+    u_traffic.merge_totals(entries, cycles);
+    entries += u_sink.count_sum;
+    cycles += u_sink.last_cycle - u_sink.first_cycle + 1;
+    $display("FIGURE pass0_beats_per_kcycle %0d", u_traffic.pass0_rate());
+    $display("FIGURE merge_entries_per_kcycle %0d", entries * 1000 / cycles);
+    $display("FIGURE voxels_per_kcycle %0d", u_sink.voxel_rate());
+  endtask
+
+  task automatic idle_span(input int cycles);
+    realtime span_start;
+    span_start = $realtime;
+    repeat (cycles) @(posedge clk_core);
+    $display("SPAN idle %0.1f %0.1f ns", span_start / 1ns, $realtime / 1ns);
+  endtask
+
+  // tests
+
+  task automatic test_workload(input string name);
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    idle_span(1000);
+    run_clean(name);
+    $display("SPAN busy %0.1f %0.1f ns", busy_started / 1ns, $realtime / 1ns);
+    print_figures();
+    idle_span(1000);
+  endtask
+
+  task automatic refuse_zero_count();
+    load_case("count_1");
+    program_case();
+    reg_write(REG_POINT_COUNT, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_irq(1000, "START with zero points");
+    reg_expect(REG_STATUS, failed_status(CODE_ZERO_COUNT), "STATUS after START with zero points");
+    reg_expect(REG_IRQ_PENDING, IRQ_FAILED, "IRQ_PENDING after START with zero points");
+    clear_irq(IRQ_FAILED);
+    $display("bench: START with zero points refused with code 1");
+  endtask
+
+  task automatic test_counts();
+    string names [$];
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    refuse_zero_count();
+    names = '{"count_1", "count_3", "count_5", "count_depth_plus_1", "count_4_depths_plus_1",
+              "count_empty_leaf", "count_distinct", "count_few", "count_same", "count_clamp"};
+    foreach (names[index]) begin
+      run_clean(names[index]);
+      if (names[index] == "count_distinct" || names[index] == "count_few") begin
+        $display("bench: %s last pass sent %0d voxels at %0d per 1000 cycles", names[index],
+                 u_sink.received, u_sink.voxel_rate());
+      end
+    end
+  endtask
+
+  task automatic error_frame(input string name, input logic on_read, input int pass,
+                             input int ordinal, input logic [1:0] resp);
+    int code;
+    logic close_expected;
+    string kind;
+    string channel;
+    code = (resp == RESP_SLVERR) ? CODE_SLVERR : CODE_DECERR;
+    kind = (resp == RESP_SLVERR) ? "SLVERR" : "DECERR";
+    channel = on_read ? "R beat" : "B response";
+    load_case(name);
+    program_case();
+    prepare_case();
+    u_memory.arm_error(on_read, pass, ordinal, resp);
+    $display("bench: %s will get %s on %s %0d of pass %0d", name, kind, channel, ordinal, pass);
+    start_frame();
+    wait_irq(frame_limit(), name);
+    if (!u_memory.injected) begin
+      fail($sformatf("%s: the frame ended before the error could be injected", name));
+    end
+    if (u_traffic.error_code != code) begin
+      fail($sformatf("%s: the monitor saw code %0d", name, u_traffic.error_code));
+    end
+    close_expected = u_traffic.error_pass == case_passes;
+    finish_failed(code, close_expected);
+    u_memory.disarm_error();
+  endtask
+
+  task automatic test_errors(input logic [1:0] resp);
+    string chosen;
+    logic [1:0] kind;
+    kind = resp;
+    if ($value$plusargs("inject_resp=%s", chosen)) begin
+      kind = (chosen == "decerr") ? RESP_DECERR : RESP_SLVERR;
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    if (kind == RESP_SLVERR) begin
+      error_frame("fault", 1'b1, 2, 40, kind);
+      error_frame("fault", 1'b0, 1, 3, kind);
+      error_frame("fault_short", 1'b1, 0, 12, kind);
+    end else begin
+      error_frame("fault_short", 1'b1, 1, 30, kind);
+      error_frame("fault", 1'b0, 0, 2, kind);
+      error_frame("fault", 1'b1, 1, 100, kind);
+    end
+    run_clean("fault");
+    run_clean("fault_short");
+  endtask
+
+  task automatic expect_status_code4(input string when);
+    reg_expect(REG_STATUS, failed_status(CODE_CORE_RESET), $sformatf("STATUS %s", when));
+    reg_expect(REG_IRQ_PENDING, IRQ_FAILED, $sformatf("IRQ_PENDING %s", when));
+  endtask
+
+  // Wait for the frame to be ended by the core reset while it is still asserted.
+  task automatic wait_not_busy(input string when);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    status = STATUS_BUSY;
+    while (status[0]) begin
+      u_ahb.read_word(REG_STATUS, status);
+      polls++;
+      if (polls > 100) begin
+        fail($sformatf("BUSY still set %s", when));
+      end
+    end
+  endtask
+
+  // Assert the core reset between core edges, as an asynchronous source would.
+  // verilator lint_off ZERODLY
+  task automatic core_reset_pulse();
+    @(posedge clk_core);
+    #(core_half * 0.6);
+    rst_core_n = 1'b0;
+  endtask
+  // verilator lint_on ZERODLY
+
+  task automatic test_core_reset();
+    logic [31:0] status;
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+
+    // reset in the middle of pass 1
+    load_case("fault");
+    program_case();
+    prepare_case();
+    start_frame();
+    wait_traffic(1, 8);
+    $display("bench: core reset in pass 1 at cycle %0d", core_cycle);
+    core_reset_pulse();
+    repeat (20) @(posedge clk_core);
+    wait_not_busy("during core reset");
+    wait_irq(400, "core reset during a frame");
+    expect_status_code4("after core reset during a frame");
+    clear_irq(IRQ_FAILED);
+
+    // START while the core is held in reset
+    reg_write(REG_CTRL, 32'h1);
+    wait_irq(400, "START during core reset");
+    expect_status_code4("after START during core reset");
+    clear_irq(IRQ_FAILED);
+    $display("bench: START during core reset refused with code 4");
+
+    // release, and START in the very first hclk cycle after it
+    @(posedge hclk);
+    #0.2ns;
+    rst_core_n = 1'b1;
+    prepare_case();
+    reg_write(REG_CTRL, 32'h1);
+    frame_started = longint'(core_cycle);
+    u_ahb.read_word(REG_STATUS, status);
+    wait_irq(frame_limit(), "START right after core reset");
+    u_ahb.read_word(REG_STATUS, status);
+    if (status == STATUS_DONE) begin
+      $display("bench: START right after core reset was taken");
+      finish_done();
+    end else if (status == failed_status(CODE_CORE_RESET)) begin
+      if (pass_index != 8'hFF || u_sink.received != 0) begin
+        fail("START right after core reset was refused but traffic ran");
+      end
+      $display("bench: START right after core reset was refused with code 4");
+      reg_expect(REG_IRQ_PENDING, IRQ_FAILED, "IRQ_PENDING after the refused START");
+      u_traffic.abandon_frame();
+      u_sink.abandon_frame();
+      clear_irq(IRQ_FAILED);
+      run_clean("fault");
+    end else begin
+      fail($sformatf("STATUS %h after START right after core reset", status));
+    end
+
+    // reset during the START handshake
+    load_case("fault_short");
+    program_case();
+    reg_write(REG_CTRL, 32'h1);
+    repeat (2) @(posedge clk_core);
+    $display("bench: core reset during the START handshake");
+    core_reset_pulse();
+    repeat (20) @(posedge clk_core);
+    wait_not_busy("after core reset during the handshake");
+    wait_irq(400, "core reset during the handshake");
+    expect_status_code4("after core reset during the handshake");
+    clear_irq(IRQ_FAILED);
+    $display("bench: core reset during the START handshake ended it with code 4");
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (30) @(posedge clk_core);
+
+    // both resets together in pass 1
+    load_case("fault");
+    program_case();
+    prepare_case();
+    start_frame();
+    wait_traffic(1, 8);
+    $display("bench: core and hclk resets together in pass 1 at cycle %0d", core_cycle);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    rst_core_n = 1'b0;
+    repeat (40) @(posedge clk_core);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    #0.3ns;
+    rst_core_n = 1'b1;
+    repeat (300) @(posedge clk_core);
+    u_ahb.read_word(REG_STATUS, status);
+    if (status != 32'h0 && status != failed_status(CODE_CORE_RESET)) begin
+      fail($sformatf("STATUS %h after both resets", status));
+    end
+    expect_irq(1'b0, "after both resets");
+    $display("bench: no frame pending after both resets, STATUS %h", status);
+    reg_write(REG_IRQ_PENDING, 32'h3);
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    run_clean("fault");
+  endtask
+
+  task automatic hclk_reset_pulse(input int cycles);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  // Release hresetn and put an access on the bus in the same hclk cycle.
+  task automatic hclk_release_with_read(input logic [11:0] addr, output logic [31:0] data);
+    fork
+      begin
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join_none
+    u_ahb.read_word(addr, data);
+  endtask
+
+  task automatic test_hclk_reset();
+    logic [31:0] value;
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+
+    // hclk reset right after START abandons the start
+    load_case("fault");
+    program_case();
+    u_memory.clear();
+    u_memory.load_points(case_point_addr, case_words);
+    reg_write(REG_CTRL, 32'h1);
+    hclk_reset_pulse(4);
+    hclk_release_with_read(REG_ID, value);
+    if (value !== DESIGN_ID) begin
+      fail($sformatf("ID reads %h in the first cycle after hresetn", value));
+    end
+    repeat (20) @(posedge hclk);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after hclk reset during the START handshake");
+    repeat (1000) @(posedge clk_core);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the abandoned start");
+    reg_expect(REG_IRQ_PENDING, 32'h0, "IRQ_PENDING after the abandoned start");
+    $display("bench: hclk reset during the START handshake abandoned the start");
+
+    // hclk reset in the middle of a frame
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    program_case();
+    prepare_case();
+    start_frame();
+    wait_traffic(1, 8);
+    $display("bench: hclk reset in pass 1 at cycle %0d", core_cycle);
+    hclk_reset_pulse(3);
+    hclk_release_with_read(REG_STATUS, value);
+    if (value !== STATUS_BUSY) begin
+      fail($sformatf("STATUS reads %h in the first cycle after hresetn in a frame", value));
+    end
+    reg_expect(REG_POINT_COUNT, 32'h0, "POINT_COUNT after hclk reset");
+    reg_expect(REG_SCALE, 32'h100, "SCALE after hclk reset");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after hclk reset");
+    expect_irq(1'b0, "after hclk reset");
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    wait_irq(frame_limit(), "frame across an hclk reset");
+    finish_done();
+
+    // a clean frame after both cases
+    run_clean("fault_short");
+  endtask
+
+  task automatic test_stalls();
+    longint waited;
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    load_case("stalls");
+    program_case();
+    prepare_case();
+    start_frame();
+
+    // hold WREADY low from the first write of pass 0
+    waited = 0;
+    while (mem_awvalid !== 1'b1) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > frame_limit()) begin
+        fail("stalls: pass 0 never wrote");
+      end
+    end
+    u_memory.block_wready(200);
+    $display("bench: WREADY held low for 200 cycles from cycle %0d", core_cycle);
+    wait_irq(frame_limit(), "stalls");
+    finish_done();
+    run_clean("fault");
+    run_clean("count_few");
+  endtask
+
+  // Write all ones, zero and a pattern, and read back through the register's mask.
+  task automatic check_mask(input logic [11:0] addr, input logic [31:0] mask, input string name);
+    reg_write(addr, 32'hFFFF_FFFF);
+    reg_expect(addr, mask, name);
+    reg_write(addr, 32'h0);
+    reg_expect(addr, 32'h0, name);
+    reg_write(addr, 32'h5AC3_A53C);
+    reg_expect(addr, 32'h5AC3_A53C & mask, name);
+  endtask
+
+  task automatic check_reset_values();
+    reg_expect(REG_ID, DESIGN_ID, "ID");
+    reg_expect(REG_CTRL, 32'h0, "CTRL");
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    reg_expect(REG_IRQ_PENDING, 32'h0, "IRQ_PENDING");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    reg_expect(REG_POINT_ADDR_LO, 32'h0, "POINT_ADDR_LO");
+    reg_expect(REG_POINT_ADDR_HI, 32'h0, "POINT_ADDR_HI");
+    reg_expect(REG_POINT_COUNT, 32'h0, "POINT_COUNT");
+    reg_expect(REG_SCRATCH0_LO, 32'h0, "SCRATCH0_LO");
+    reg_expect(REG_SCRATCH0_HI, 32'h0, "SCRATCH0_HI");
+    reg_expect(REG_SCRATCH1_LO, 32'h0, "SCRATCH1_LO");
+    reg_expect(REG_SCRATCH1_HI, 32'h0, "SCRATCH1_HI");
+    reg_expect(REG_ORIGIN_XY, 32'h0, "ORIGIN_XY");
+    reg_expect(REG_ORIGIN_Z, 32'h0, "ORIGIN_Z");
+    reg_expect(REG_SCALE, 32'h100, "SCALE");
+    reg_expect(REG_PARAM, 32'(RUN_DEPTH), "PARAM");
+    expect_irq(1'b0, "after reset");
+    $display("bench: register reset values match");
+  endtask
+
+  task automatic write_sized(input logic [11:0] addr, input logic [31:0] data, input logic [2:0] size);
+    logic error;
+    int waits;
+    u_ahb.write(addr, data, size, error, waits);
+    if (error) begin
+      fail($sformatf("sized write to %h answered ERROR", addr));
+    end
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] value;
+    logic error;
+    int waits;
+    int errors;
+    logic [11:0] read_only [$];
+    check_reset_values();
+
+    // unmapped reads answer at once
+    u_ahb.read_word(12'h040, value);
+    u_ahb.read_word(12'hFFC, value);
+
+    check_mask(REG_POINT_ADDR_LO, 32'hFFFF_FFE0, "POINT_ADDR_LO");
+    check_mask(REG_POINT_ADDR_HI, 32'h0000_00FF, "POINT_ADDR_HI");
+    check_mask(REG_POINT_COUNT, 32'h00FF_FFFF, "POINT_COUNT");
+    check_mask(REG_SCRATCH0_LO, 32'hFFFF_FFE0, "SCRATCH0_LO");
+    check_mask(REG_SCRATCH0_HI, 32'h0000_00FF, "SCRATCH0_HI");
+    check_mask(REG_SCRATCH1_LO, 32'hFFFF_FFE0, "SCRATCH1_LO");
+    check_mask(REG_SCRATCH1_HI, 32'h0000_00FF, "SCRATCH1_HI");
+    check_mask(REG_ORIGIN_XY, 32'hFFFF_FFFF, "ORIGIN_XY");
+    check_mask(REG_ORIGIN_Z, 32'h0000_FFFF, "ORIGIN_Z");
+    check_mask(REG_SCALE, 32'h0000_FFFF, "SCALE");
+    check_mask(REG_IRQ_ENABLE, 32'h0000_0003, "IRQ_ENABLE");
+    reg_expect(REG_CTRL, 32'h0, "CTRL after writes");
+    $display("bench: register masks match");
+
+    // writes to read-only and unmapped addresses change nothing
+    read_only = '{REG_ID, REG_STATUS, REG_PARAM, 12'h040, 12'h800, 12'hFFC};
+    errors = 0;
+    foreach (read_only[index]) begin
+      u_ahb.write(read_only[index], 32'hFFFF_FFFF, 3'd2, error, waits);
+      errors += int'(error);
+    end
+    reg_expect(REG_ID, DESIGN_ID, "ID after a write");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a write");
+    reg_expect(REG_PARAM, 32'(RUN_DEPTH), "PARAM after a write");
+    $display("bench: %0d of %0d writes to read-only or unmapped addresses answered ERROR",
+             errors, read_only.size());
+
+    // byte and halfword writes
+    reg_write(REG_ORIGIN_XY, 32'h1122_3344);
+    write_sized(REG_ORIGIN_XY + 12'd1, 32'h0000_AA00, 3'd0);
+    reg_expect(REG_ORIGIN_XY, 32'h1122_AA44, "ORIGIN_XY after byte 1");
+    write_sized(REG_ORIGIN_XY + 12'd3, 32'hBB00_0000, 3'd0);
+    reg_expect(REG_ORIGIN_XY, 32'hBB22_AA44, "ORIGIN_XY after byte 3");
+    write_sized(REG_ORIGIN_XY + 12'd2, 32'hCCDD_0000, 3'd1);
+    reg_expect(REG_ORIGIN_XY, 32'hCCDD_AA44, "ORIGIN_XY after halfword 1");
+    write_sized(REG_ORIGIN_XY, 32'h0000_EEFF, 3'd1);
+    reg_expect(REG_ORIGIN_XY, 32'hCCDD_EEFF, "ORIGIN_XY after halfword 0");
+    reg_write(REG_POINT_COUNT, 32'h0012_3456);
+    write_sized(REG_POINT_COUNT + 12'd2, 32'h007F_0000, 3'd0);
+    write_sized(REG_POINT_COUNT + 12'd3, 32'hFF00_0000, 3'd0);
+    reg_expect(REG_POINT_COUNT, 32'h007F_3456, "POINT_COUNT after byte writes");
+    reg_write(REG_SCALE, 32'h0000_1234);
+    write_sized(REG_SCALE, 32'h0000_0042, 3'd0);
+    reg_expect(REG_SCALE, 32'h0000_1242, "SCALE after byte 0");
+    $display("bench: byte and halfword writes match");
+
+    // interrupt pending, enable and write-one-to-clear
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    refuse_zero_count();
+    reg_write(REG_POINT_COUNT, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_irq(1000, "second START with zero points");
+    reg_write(REG_IRQ_PENDING, IRQ_DONE);
+    reg_expect(REG_IRQ_PENDING, IRQ_FAILED, "IRQ_PENDING after clearing the other bit");
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_expect(REG_IRQ_PENDING, IRQ_FAILED, "IRQ_PENDING with its enable off");
+    expect_irq(1'b0, "with the failed bit pending and its enable off");
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    expect_irq(1'b1, "with the failed bit pending and enabled");
+    clear_irq(IRQ_FAILED);
+    $display("bench: IRQ_PENDING and irq behave");
+
+    // frame A: a held write in the handshake and a taken write in the frame
+    load_case("ahb_b");
+    begin
+      logic [31:0] next_origin;
+      logic [31:0] next_scale;
+      next_origin = {case_origin_y, case_origin_x};
+      next_scale = {16'd0, case_scale};
+      load_case("ahb_a");
+      program_case();
+      prepare_case();
+      reg_write(REG_CTRL, 32'h1);
+      frame_started = longint'(core_cycle);
+      u_ahb.write(REG_ORIGIN_XY, next_origin, 3'd2, error, waits);
+      if (error || waits == 0) begin
+        fail($sformatf("ORIGIN_XY write in the START handshake took %0d waits, error %0d", waits, error));
+      end
+      $display("bench: configuration write in the handshake held for %0d cycles", waits);
+      reg_expect(REG_STATUS, STATUS_BUSY, "STATUS after START");
+      frames_run++;
+      reg_write(REG_CTRL, 32'h1);
+      reg_expect(REG_STATUS, STATUS_BUSY, "STATUS after START while busy");
+      repeat (40) @(posedge hclk);
+      u_ahb.write(REG_SCALE, next_scale, 3'd2, error, waits);
+      if (error || waits != 0) begin
+        fail($sformatf("SCALE write in the frame took %0d waits, error %0d", waits, error));
+      end
+      reg_expect(REG_ORIGIN_XY, next_origin, "ORIGIN_XY during the frame");
+      reg_expect(REG_SCALE, next_scale, "SCALE during the frame");
+      wait_irq(frame_limit(), "ahb_a");
+      finish_done();
+    end
+
+    // frame B runs on the values written during frame A
+    load_case("ahb_b");
+    prepare_case();
+    start_frame();
+    wait_irq(frame_limit(), "ahb_b");
+    finish_done();
+
+    // frame C programmed byte by byte
+    load_case("ahb_c");
+    write_sized(REG_POINT_COUNT, 32'(case_points) & 32'hFF, 3'd0);
+    write_sized(REG_POINT_COUNT + 12'd1, 32'h0, 3'd0);
+    write_sized(REG_POINT_COUNT + 12'd2, 32'h0, 3'd0);
+    write_sized(REG_ORIGIN_Z, {24'd0, case_origin_z[7:0]}, 3'd0);
+    write_sized(REG_ORIGIN_Z + 12'd1, {16'd0, case_origin_z[15:8], 8'd0}, 3'd0);
+    write_sized(REG_SCALE + 12'd1, {16'd0, case_scale[15:8], 8'd0}, 3'd0);
+    write_sized(REG_SCALE, {24'd0, case_scale[7:0]}, 3'd0);
+    prepare_case();
+    start_frame();
+    wait_irq(frame_limit(), "ahb_c");
+    finish_done();
+    reg_expect(REG_PARAM, 32'(RUN_DEPTH), "PARAM");
+  endtask
+
+  task automatic test_boundary();
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    run_clean("boundary");
+    run_clean("boundary_big");
+  endtask
+
+  // test selection
+  logic test_ready;
+
+  initial begin
+    test_ready = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("bench: test %s, clk_core period %0.3f ns", test_name, period_ns);
+    if (!(test_name inside {"workload", "morton", "counts", "slverr", "decerr", "core_reset", "hclk_reset", "stalls", "ahb", "boundary"})) begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+    reset_all();
+    test_ready = 1'b1;
+  end
+
+  task automatic finish_test();
+    $display("bench: %s finished, %0d frames, %0d core cycles", test_name, frames_run, core_cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Run each test in a process of its own. The compiler inlines every task
+  // into its process, and one process for all tests took 20 minutes to build.
+  initial begin
+    wait (test_ready);
+    if (test_name == "workload") begin
+      test_workload("workload");
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "morton") begin
+      test_workload("morton");
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "counts") begin
+      test_counts();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "slverr") begin
+      test_errors(RESP_SLVERR);
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "decerr") begin
+      test_errors(RESP_DECERR);
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "hclk_reset") begin
+      test_hclk_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "stalls") begin
+      test_stalls();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "ahb") begin
+      test_ahb();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "boundary") begin
+      test_boundary();
+      finish_test();
+    end
+  end
+
+endmodule
