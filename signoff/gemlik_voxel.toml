@@ -29,3 +29,13 @@ input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["mem_rid[5]"]
+reason = "pass 0 reads only with ID 32 and the merge passes only with IDs 0 to 31, so the pass kind steers read data and bit 5 of RID adds nothing"
+
+# The lanes' SRAMs stand in the rest of the RTL that the bench runs
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
