@@ -1,0 +1,82 @@
+# Checks of the routed levels
+
+include tools/tools.mk
+
+PYTHON ?= python3
+VERILATOR ?= verilator
+CHECKS := build/checks
+FAULTS := build/h_checks/faults
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
+CHECK_MODELS := $(CHECKS)/models/cells.v tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv
+SCAN_RUN = $(PYTHON) scripts/check_scan_chains.py --models $(CHECK_MODELS) --simulator "$(VERILATOR)" --threads $(TOOL_THREADS)
+SIGNOFF_REPORTS ?= build/signoff
+
+.PHONY: checks check-models check-scan check-scan-lane check-scan-voxel check-scan-top check-slvt check-ir check-flat check-faults
+
+checks: check-scan check-slvt check-flat check-ir
+
+# Cell models from the slow Liberty views
+check-models: $(CHECKS)/models/cells.v
+
+$(CHECKS)/models/cells.v: scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py --liberty $(CHECK_LIBS) --out $@
+
+# Scan shift through every chain
+check-scan: check-scan-lane check-scan-voxel check-scan-top
+
+check-scan-lane: $(CHECKS)/models/cells.v
+	$(SCAN_RUN) --netlist build/lane/final.v --top gemlik_lane --clocks clk_core --chains 8 \
+	  --balance 0 1 2 3 4 5 6 7 --out $(CHECKS)/scan_lane
+
+check-scan-voxel: $(CHECKS)/models/cells.v
+	$(SCAN_RUN) --netlist build/voxel/final.v --top gemlik_voxel --clocks clk_core --chains 8 \
+	  --balance 0 1 2 3 4 5 6 7 --out $(CHECKS)/scan_voxel
+
+# The top's bench holds every partition's netlist, and the simulator takes about ten
+# minutes to build it.
+check-scan-top: $(CHECKS)/models/cells.v
+	$(SCAN_RUN) --netlist build/top/final.v --partitions build/lane/final.v build/voxel/final.v --top gemlik_vms \
+	  --clocks clk_core hclk --chains 43 --balance 0 1 --timeout 1200 --out $(CHECKS)/scan_top
+
+# SLVT share of each level
+check-slvt:
+	$(PYTHON) scripts/check_slvt_share.py --netlist lane=build/lane/final.v voxel=build/voxel/final.v top=build/top/final.v
+
+# Flat timing of the top with its partitions
+check-flat:
+	$(PYTHON) scripts/check_flat_timing.py --top gemlik_vms --netlist build/top/final.v --spef build/top/final.spef \
+	  --partition build/lane/final.v:build/lane/final.spef:u_lane0,u_lane1,u_lane2,u_lane3 \
+	    build/voxel/final.v:build/voxel/final.spef:u_voxel \
+	  --mode func=constraints/gemlik_vms_func.sdc shift=constraints/gemlik_vms_shift.sdc \
+	  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib --platform $(PLATFORM_DIR) \
+	  --timer "$(PNR_RUN)" --threads $(TOOL_THREADS) --out $(CHECKS)/flat
+
+# IR drop of each partition added to the top's
+check-ir:
+	$(PYTHON) scripts/check_ir_sum.py --top $(SIGNOFF_REPORTS)/gemlik_vms/report.json \
+	  --partition lane=$(SIGNOFF_REPORTS)/gemlik_lane/report.json voxel=$(SIGNOFF_REPORTS)/gemlik_voxel/report.json
+
+# Bad inputs, each of which must fail its check
+# The IR fault first runs on the clean reports, so that a missing report cannot pass it.
+check-faults: $(CHECKS)/models/cells.v
+	@mkdir -p $(FAULTS)
+	@echo "faults: lane chain cut at one scan input"
+	awk '/^ SDFHx1_ASAP7_75t_R/ {flop = 1} flop && /\.SI\(/ && ++seen == 500 {sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)")} /;$$/ {flop = 0} {print}' \
+	  build/lane/final.v > $(FAULTS)/lane_broken_chain.v
+	! $(SCAN_RUN) --netlist $(FAULTS)/lane_broken_chain.v --top gemlik_lane --clocks clk_core --chains 8 \
+	  --out $(FAULTS)/scan_lane
+	@echo "faults: lane gates swapped to SLVT"
+	sed -E 's/(INVx[0-9p]+|BUFx[0-9p]+[a-z]*|NAND2x[0-9p]+|NOR2x[0-9p]+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' \
+	  build/lane/final.v > $(FAULTS)/lane_slvt.v
+	! $(PYTHON) scripts/check_slvt_share.py --netlist lane=$(FAULTS)/lane_slvt.v
+	@echo "faults: lane drop raised over the sum, after the clean reports pass"
+	$(PYTHON) scripts/check_ir_sum.py --top $(SIGNOFF_REPORTS)/gemlik_vms/report.json \
+	  --partition lane=$(SIGNOFF_REPORTS)/gemlik_lane/report.json
+	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  [i.update(text="2.75 % (raised)") for i in r["checks"]["ir"]["items"] if i["name"] == "drop/VDD"]; \
+	  json.dump(r, open(sys.argv[2], "w"))' $(SIGNOFF_REPORTS)/gemlik_lane/report.json $(FAULTS)/lane_ir.json
+	! $(PYTHON) scripts/check_ir_sum.py --top $(SIGNOFF_REPORTS)/gemlik_vms/report.json \
+	  --partition lane=$(FAULTS)/lane_ir.json
+	@echo "faults: every bad input failed its check"
