@@ -1,0 +1,30 @@
+# Checks of every landing
+
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+
+# Function checks on the RTL
+# Mutants join once every bench run passes.
+# The bench runs once, at the top; the partitions are tested where they stand.
+.PHONY: ci-function ci-design ci-early ci-flow ci-equiv test
+ci-function:
+	$(SIGNOFF) run signoff/gemlik_vms.toml --only lock,design,bench --out $(CI_OUT)/function
+
+ci-design:
+	$(SIGNOFF) run signoff/gemlik_lane.toml --only lock,design --out $(CI_OUT)/design_lane
+	$(SIGNOFF) run signoff/gemlik_voxel.toml --only lock,design --out $(CI_OUT)/design_voxel
+
+# Flow of the lane partition through placement, with the placed check
+ci-flow: place-lane
+
+# Equivalence of the placed lane netlist with the RTL
+ci-equiv: equiv-lane-place
+
+# Constraints and taps of every level before routing
+ci-early: place-lane synth-voxel synth-top
+	$(SIGNOFF) run signoff/gemlik_lane.toml --early build/lane/place.def --out $(CI_OUT)/early_lane
+	$(SIGNOFF) run signoff/gemlik_voxel.toml --early build/voxel/synth.v --out $(CI_OUT)/early_voxel
+	$(SIGNOFF) run signoff/gemlik_vms.toml --early build/top/synth.v --out $(CI_OUT)/early_top
+
+test:
+	$(PYTHON) scripts/run_checks.py ci-design ci-function ci-flow ci-equiv ci-early
