@@ -241,9 +241,11 @@ module top_sequencer
           end
         end
 
-        // Let the last voxel leave before the partition reset
+        // Let the last voxel leave before the partition reset. After a failed
+        // pass wait for the stream alone, because the lane FIFOs keep entries
+        // that nothing pops and the voxel partition never reports idle.
         STATE_DRAIN: begin
-          if (voxel_idle & stream_empty) begin
+          if ((voxel_idle | (frame_code != CODE_NONE)) & stream_empty) begin
             partition_rst_n <= 1'b0;
             count <= 5'd0;
             state <= STATE_RESET;

@@ -63,6 +63,13 @@ module voxel_refill
   localparam int QUAD_POINTS = 4 * RUN_DEPTH;
   localparam int QUAD_BLOCKS = RUN_DEPTH / 4;
 
+  // Queue up to two beats for each lane behind its shift buffer. A refill
+  // is four beats for one lane, which that lane takes in 16 cycles, and
+  // without the queue the beats behind it would hold the R channel.
+  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_BITS = 3 + 4 + 4 + 256;
+  localparam int USED_BITS = $clog2(QUEUE_DEPTH + 1);
+
   // pass 1 run length of one lane in a quad
   function automatic logic [4:0] quad_run_length(input logic [23:0] rest, input logic [1:0] lane);
     logic [7:0] tail;
@@ -162,12 +169,23 @@ module voxel_refill
   logic         steer_final;
   logic         steer_pop;
 
+  // lane queues
+  logic [3:0]                          steer_entries;
+  logic [3:0]                          steer_lasts;
+  logic [QUEUE_BITS-1:0]               steer_word;
+  logic [3:0][QUEUE_DEPTH-1:0][QUEUE_BITS-1:0] queue_word;
+  logic [3:0][USED_BITS-1:0]           queue_used;
+  logic [3:0]                          queue_empty;
+  logic [3:0]                          queue_push;
+  logic [3:0]                          queue_take;
+
   // lane buffers
   logic [3:0][255:0] buffer_data;
   logic [3:0][3:0]   buffer_valid;
   logic [3:0][3:0]   buffer_last;
   logic [3:0][2:0]   buffer_leaf;
   logic [3:0]        lane_free;
+  logic [3:0]        lane_room;
   logic [3:0]        lane_load;
   logic              lanes_empty;
 
@@ -458,8 +476,8 @@ module voxel_refill
 
   // Pass each beat through a steer register. The leaf lookup then ends at
   // data pins, and the pops that enable several hundred flops come from the
-  // registered lane and count alone.
-  assign steer_pop = steer_valid && (kind_form ? lane_stall == '0 : lane_free[steer_index[1:0]]);
+  // registered lane, count and queue fill alone.
+  assign steer_pop = steer_valid && (kind_form ? lane_stall == '0 : lane_room[steer_index[1:0]]);
   assign r_ready = failed || !steer_valid || steer_pop;
   assign r_pop = r_valid && r_ready;
   assign r_take = r_pop && !failed && !r_error;
@@ -501,20 +519,67 @@ module voxel_refill
     end
   end
 
-  // fill and drain the lane buffers
+  // mark the entries of the steered beat
+  assign steer_entries = 4'b1111 >> (3'd4 - steer_count);
+  assign steer_lasts = steer_final ? 4'b0001 << (steer_count - 3'd1) : 4'b0000;
+  assign steer_word = {steer_index[4:2], steer_lasts, steer_entries, steer_data};
+
+  // route each beat to its lane buffer or queue
   always_comb begin
-    lanes_empty = 1'b1;
+    lanes_empty = !steer_valid;
     for (int lane = 0; lane < 4; lane++) begin
       lane_free[lane] = buffer_valid[lane][3:1] == '0;
-      lane_load[lane] = steer_pop && (kind_form || steer_index[1:0] == 2'(lane));
-      lanes_empty = lanes_empty && (buffer_valid[lane] == '0);
+      queue_empty[lane] = queue_used[lane] == '0;
+      lane_room[lane] = lane_free[lane] || queue_used[lane] != USED_BITS'(QUEUE_DEPTH);
+      queue_take[lane] = lane_free[lane] && !queue_empty[lane];
+      lane_load[lane] = steer_pop && (kind_form || (steer_index[1:0] == 2'(lane) && lane_free[lane] && queue_empty[lane]));
+      queue_push[lane] = steer_pop && !kind_form && steer_index[1:0] == 2'(lane) && !lane_load[lane];
+      lanes_empty = lanes_empty && (buffer_valid[lane] == '0) && queue_empty[lane];
     end
-    lanes_empty = lanes_empty && !steer_valid;
   end
 
+  // keep the lane queues
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_used <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        queue_used[lane] <= queue_used[lane] + USED_BITS'(queue_push[lane]) - USED_BITS'(queue_take[lane]);
+      end
+    end
+  end
+
+  // shift each queue toward its head and append at its tail
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
+    logic [3:0][QUEUE_BITS-1:0] behind;
+    logic [3:0]                 advance;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      if (slot < QUEUE_DEPTH - 1) begin : g_inner
+        assign behind[lane] = queue_word[lane][slot+1];
+        assign advance[lane] = queue_take[lane] && USED_BITS'(slot + 1) < queue_used[lane];
+      end else begin : g_last
+        assign behind[lane] = queue_word[lane][slot];
+        assign advance[lane] = 1'b0;
+      end
+
+      always_ff @(posedge clk) begin
+        if (advance[lane]) begin
+          queue_word[lane][slot] <= behind[lane];
+        end else if (queue_push[lane] && USED_BITS'(slot) == queue_used[lane] - USED_BITS'(queue_take[lane])) begin
+          queue_word[lane][slot] <= steer_word;
+        end
+      end
+    end
+  end
+
+  // fill and drain the lane buffers
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (lane_load[lane]) begin
+      if (queue_take[lane]) begin
+        buffer_data[lane] <= queue_word[lane][0][255:0];
+        buffer_leaf[lane] <= queue_word[lane][0][266:264];
+      end else if (lane_load[lane]) begin
         buffer_data[lane][255:64] <= steer_data[255:64];
         buffer_data[lane][63:0] <= kind_form ? steer_data[64*lane +: 64] : steer_data[63:0];
         buffer_leaf[lane] <= steer_index[4:2];
@@ -530,12 +595,15 @@ module voxel_refill
       buffer_last <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (lane_load[lane] && kind_form) begin
+        if (queue_take[lane]) begin
+          buffer_valid[lane] <= queue_word[lane][0][259:256];
+          buffer_last[lane] <= queue_word[lane][0][263:260];
+        end else if (lane_load[lane] && kind_form) begin
           buffer_valid[lane] <= {3'b0, points_left > 24'(lane)};
           buffer_last[lane] <= '0;
         end else if (lane_load[lane]) begin
-          buffer_valid[lane] <= 4'b1111 >> (3'd4 - steer_count);
-          buffer_last[lane] <= steer_final ? 4'b0001 << (steer_count - 3'd1) : 4'b0000;
+          buffer_valid[lane] <= steer_entries;
+          buffer_last[lane] <= steer_lasts;
         end else begin
           buffer_valid[lane] <= buffer_valid[lane] >> 1;
           buffer_last[lane] <= buffer_last[lane] >> 1;
