@@ -16,6 +16,8 @@ module gemlik_tb_ahb_manager (
   input  logic        hresp
 );
 
+  // verilator lint_off BLKSEQ
+
   localparam logic [1:0] TRANS_IDLE = 2'b00;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
 

@@ -25,11 +25,12 @@ module gemlik_tb_memory (
   output logic         wready,
   input  logic [255:0] wdata,
   input  logic [31:0]  wstrb,
-  input  logic         wlast,
   output logic         bvalid,
   input  logic         bready,
   output logic [1:0]   bresp
 );
+
+  // verilator lint_off BLKSEQ
 
   localparam int READ_LATENCY = 100;
   localparam int WRITE_LATENCY = 24;
@@ -66,9 +67,9 @@ module gemlik_tb_memory (
   write_burst_t writes [$];
   write_beat_t  early_beats [$];
   response_t    responses [$];
-  int           read_serial = 0;
-  int           active_serial = -1;
-  int           presented_serial = -1;
+  int           read_serial;
+  int           active_serial;
+  int           presented_serial;
 
   // back-pressure and reordering settings
   int reorder = 0;
@@ -85,18 +86,29 @@ module gemlik_tb_memory (
   logic [31:0] random_state = 32'h1234_5678;
 
   // error injection
-  logic       inject_armed = 1'b0;
-  logic       inject_on_read = 1'b0;
-  int         inject_pass = 0;
-  int         inject_ordinal = 0;
-  logic [1:0] inject_resp = 2'b00;
-  logic       injected = 1'b0;
-  longint     injected_cycle = 0;
-  int         read_beats_in_pass = 0;
-  int         responses_in_pass = 0;
-  logic [7:0] counted_pass = 8'hFF;
+  logic       inject_armed;
+  logic       inject_on_read;
+  int         inject_pass;
+  int         inject_ordinal;
+  logic [1:0] inject_resp;
+  logic       injected;
+  int         read_beats_in_pass;
+  int         responses_in_pass;
+  logic [7:0] counted_pass;
 
   initial begin
+    read_serial = 0;
+    active_serial = -1;
+    presented_serial = -1;
+    inject_armed = 1'b0;
+    inject_on_read = 1'b0;
+    inject_pass = 0;
+    inject_ordinal = 0;
+    inject_resp = 2'b00;
+    injected = 1'b0;
+    read_beats_in_pass = 0;
+    responses_in_pass = 0;
+    counted_pass = 8'hFF;
     void'($value$plusargs("mem_reorder=%d", reorder));
     void'($value$plusargs("arready_pct=%d", arready_percent));
     void'($value$plusargs("arready_hold=%d", arready_hold));
@@ -344,7 +356,6 @@ module gemlik_tb_memory (
             resp = inject_resp;
             inject_armed = 1'b0;
             injected = 1'b1;
-            injected_cycle = longint'(cycle);
           end
           presented_serial = reads[chosen].serial;
           rvalid <= 1'b1;
@@ -370,7 +381,6 @@ module gemlik_tb_memory (
             resp = inject_resp;
             inject_armed = 1'b0;
             injected = 1'b1;
-            injected_cycle = longint'(cycle);
           end
           bvalid <= 1'b1;
           bresp <= resp;

@@ -12,6 +12,8 @@ module gemlik_tb_voxel_sink (
   input  logic         tlast
 );
 
+  // verilator lint_off BLKSEQ
+
   localparam int RESET_ACT = 3;
   localparam int RESET_SETTLE = 8;
 

@@ -80,7 +80,6 @@ module gemlik_vms_tb;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
   logic         irq;
-  logic [42:0]  scan_out;
   logic [7:0]   pass_index;
   logic         error_seen;
 
@@ -108,6 +107,7 @@ module gemlik_vms_tb;
   int           run_limit;
   longint       frame_started;
   realtime      busy_started;
+  realtime      irq_seen_at;
   int           frames_run;
 
   gemlik_vms dut (
@@ -118,7 +118,7 @@ module gemlik_vms_tb;
     .scan_en       (1'b0),
     .test_mode     (1'b0),
     .scan_in       (43'd0),
-    .scan_out      (scan_out),
+    .scan_out      (),
     .mem_arvalid   (mem_arvalid),
     .mem_arready   (mem_arready),
     .mem_arid      (mem_arid),
@@ -183,7 +183,6 @@ module gemlik_vms_tb;
     .wready     (mem_wready),
     .wdata      (mem_wdata),
     .wstrb      (mem_wstrb),
-    .wlast      (mem_wlast),
     .bvalid     (mem_bvalid),
     .bready     (mem_bready),
     .bresp      (mem_bresp)
@@ -346,6 +345,9 @@ module gemlik_vms_tb;
         int pass;
         int runs;
         void'($sscanf(line, "pass %d %d", pass, runs));
+        if (pass != case_pass_runs.size()) begin
+          fail($sformatf("%s lists pass %0d out of order", path, pass));
+        end
         case_pass_runs.push_back(runs);
         repeat (runs) begin
           void'($fgets(line, handle));
@@ -436,6 +438,7 @@ module gemlik_vms_tb;
         fail($sformatf("%s: no irq within %0d core cycles", what, limit));
       end
     end
+    irq_seen_at = $realtime;
     @(posedge hclk);
   endtask
 
@@ -540,7 +543,7 @@ module gemlik_vms_tb;
     reg_write(REG_IRQ_ENABLE, 32'h3);
     idle_span(1000);
     run_clean(name);
-    $display("SPAN busy %0.1f %0.1f ns", busy_started / 1ns, $realtime / 1ns);
+    $display("SPAN busy %0.1f %0.1f ns", busy_started / 1ns, irq_seen_at / 1ns);
     print_figures();
     idle_span(1000);
   endtask
@@ -681,7 +684,6 @@ module gemlik_vms_tb;
     prepare_case();
     reg_write(REG_CTRL, 32'h1);
     frame_started = longint'(core_cycle);
-    u_ahb.read_word(REG_STATUS, status);
     wait_irq(frame_limit(), "START right after core reset");
     u_ahb.read_word(REG_STATUS, status);
     if (status == STATUS_DONE) begin
