@@ -22,7 +22,11 @@ synth_boxes_top := gemlik_lane gemlik_voxel
 
 # Netlist of a level
 define synth_level
-$(BUILD)/$(1)/synth.v: designs/$(2).json $(call level_files,$(2)) constraints/$(2)_func.sdc $(SYNTH_SCRIPT) mk/synth.mk
+# The netlist is made again when the content of an input changes, not its date.
+$(BUILD)/$(1)/synth.stamp: FORCE
+	@$$(STAMP) $$@ designs/$(2).json $(call level_files,$(2)) constraints/$(2)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk mk/synth.mk
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $$(@D)
 	@echo "synth: $(2) into $$(@D)"
 	set -o pipefail; LIBERTY="$$(LIBERTY_SS)" $$(SYNTH_RUN) designs/$(2).json constraints/$(2)_func.sdc $$(@D) $(synth_boxes_$(1)) 2>&1 | tee $$(@D)/synth.log
