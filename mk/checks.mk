@@ -79,4 +79,15 @@ check-faults: $(CHECKS)/models/cells.v
 	  json.dump(r, open(sys.argv[2], "w"))' $(SIGNOFF_REPORTS)/gemlik_lane/report.json $(FAULTS)/lane_ir.json
 	! $(PYTHON) scripts/check_ir_sum.py --top $(SIGNOFF_REPORTS)/gemlik_vms/report.json \
 	  --partition lane=$(FAULTS)/lane_ir.json
+	@echo "faults: lane sized off its utilization target"
+	! $(PYTHON) scripts/check_utilization.py --lef $(KIT_LEFS) $(SRAM_LEF) \
+	  --level lane 60 build/lane/floorplan.def build/lane/final.def
+	@echo "faults: flat timing with the core clock cut to 700 ps"
+	sed 's/-name clk_core -period 1000/-name clk_core -period 700/' constraints/gemlik_vms_func.sdc > $(FAULTS)/fast_clock.sdc
+	! $(PYTHON) scripts/check_flat_timing.py --top gemlik_vms --netlist build/top/final.v --spef build/top/final.spef \
+	  --partition build/lane/final.v:build/lane/final.spef:u_lane0,u_lane1,u_lane2,u_lane3 \
+	    build/voxel/final.v:build/voxel/final.spef:u_voxel \
+	  --mode func=$(FAULTS)/fast_clock.sdc \
+	  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib --platform $(PLATFORM_DIR) \
+	  --timer "$(PNR_RUN)" --threads $(TOOL_THREADS) --out $(FAULTS)/flat
 	@echo "faults: every bad input failed its check"

@@ -186,3 +186,12 @@ build/$(1)/views/gemlik_$(1)_%.lib: build/$(1)/final.odb $(2) $$(VIEWS_TCL) flow
 endef
 $(eval $(call partition_views,lane,$(LANE_SDC)))
 $(eval $(call partition_views,voxel,$(VOXEL_SDC)))
+
+# Supply feed points of the top, from its routed straps
+TOP_FEED_PITCH := 43.2
+build/top/power_sources.toml: build/top/final.odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def build/top/final.def --pitch $(TOP_FEED_PITCH) --out $@
+
+.PHONY: power-sources
+power-sources: build/top/power_sources.toml
+	cp $< signoff/gemlik_vms_sources.toml

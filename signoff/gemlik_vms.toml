@@ -1,5 +1,5 @@
 # Gemlik-VMS top sign-off
-include = "signoff/gemlik_vms.limits.toml"
+include = ["signoff/gemlik_vms.limits.toml", "signoff/gemlik_vms_sources.toml"]
 design = "designs/gemlik_vms.json"
 
 [files]
@@ -38,3 +38,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# The feed points stand where the chip's M8 straps, 43.2 um apart for each rail,
+# cross the top's M7 straps. They follow the routed layout.
+[[rebuilt]]
+committed = "signoff/gemlik_vms_sources.toml"
+built = "build/top/power_sources.toml"
