@@ -63,9 +63,19 @@ module lane_run_former
     end
   end
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  // The flag only serves the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check skid room
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(entry_valid && !accept && skid_count == 5'(SKID_DEPTH)));
     end
   end

@@ -52,10 +52,20 @@ module voxel_divider
     return {1'b1, difference[COUNT_BITS-1:0]};
   endfunction
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  // The flag only serves the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The remainder starts as the sum's upper bits, so the quotient fits in
   // 16 bits only while that part is below the count. Sixteen-bit
   // reflectances guarantee this for every voxel with points.
-  assert property (@(posedge clk) disable iff (!rst_n || flush)
+  assert property (@(posedge clk) disable iff (!rst_n || flush || !checks_armed)
     in_valid && in_ready && in_count != '0 |-> in_sum[SUM_BITS-1:REFL_BITS] < in_count);
 
   // Stall every stage while the spare slot is full. The slot is a register,

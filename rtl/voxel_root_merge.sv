@@ -54,6 +54,16 @@ module voxel_root_merge
   assign merge_mode = pass_kind != PASS_FORM;
   assign node_valid = head_valid & {4{merge_mode}};
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  // The flag only serves the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // lane FIFOs
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic [TOKEN_BITS-1:0]      bank [4][ROWS];
@@ -121,9 +131,9 @@ module voxel_root_merge
     end
 
     // check credit and packer use
-    assert property (@(posedge clk) disable iff (!rst_n || flush)
+    assert property (@(posedge clk) disable iff (!rst_n || flush || !checks_armed)
       lane_valid[l] && popped == '0 |-> count < (POINTER_BITS + 1)'(LANE_FIFO_DEPTH));
-    assert property (@(posedge clk) disable iff (!rst_n || flush)
+    assert property (@(posedge clk) disable iff (!rst_n || flush || !checks_armed)
       pack_hit |-> pack_count != '0 && (POINTER_BITS + 1)'(pack_count) <= count && read_pointer[1:0] == 2'd0 && !node_pop[l]);
   end
 

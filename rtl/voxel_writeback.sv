@@ -194,10 +194,20 @@ module voxel_writeback
     end
   end
 
+  // the count of entries left to issue starts a burst, so it is reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_rest <= '0;
+    end else if (pass_start) begin
+      issue_rest <= merge_writes ? cfg_points : '0;
+    end else if (run_issue && !quad_issue) begin
+      issue_rest <= issue_over[24] ? '0 : issue_over[23:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pass_start) begin
       next_addr <= cfg_dst_addr;
-      issue_rest <= merge_writes ? cfg_points : '0;
     end else if (quad_issue) begin
       issue_addr <= next_addr;
       issue_beats <= 22'(RUN_DEPTH);
@@ -206,7 +216,6 @@ module voxel_writeback
       issue_addr <= next_addr;
       issue_beats <= 22'((issue_entries + 24'd3) >> 2);
       next_addr <= next_addr + {13'b0, run_stride, 3'b000};
-      issue_rest <= issue_over[24] ? '0 : issue_over[23:0];
     end else if (aw_push) begin
       issue_addr <= issue_addr + {30'b0, burst_beats, 5'b0};
       issue_beats <= issue_beats - {17'b0, burst_beats};
@@ -352,6 +361,7 @@ module voxel_writeback
     if (!rst_n) begin
       run_loaded <= 1'b0;
       run_left <= '0;
+      write_rest <= '0;
     end else if (pass_start) begin
       run_loaded <= 1'b0;
       run_left <= '0;
