@@ -66,4 +66,7 @@ $(foreach level,$(EQUIV_LEVELS),$(foreach stage,$(EQUIV_STAGES),$(eval $(call eq
 .PHONY: equiv
 equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 
+# Simulator runs
+include tools/sim.mk
+
 endif
