@@ -568,37 +568,37 @@ Voxel partition:
      - Flops
      - Area
    * - ``voxel_refill``
-     - 7,925
-     - 3,246
-     - 1,482.8
+     - 13,587
+     - 5,390
+     - 2,414.3
    * - ``voxel_root_merge``
-     - 7,499
+     - 7,491
      - 4,875
      - 1,739.8
    * - ``voxel_divider``
-     - 6,419
+     - 6,469
      - 2,450
-     - 1,043.1
+     - 1,048.8
    * - ``voxel_writeback``
-     - 2,179
+     - 2,168
      - 510
-     - 319.1
+     - 320.2
    * - ``voxel_accumulate``
-     - 674
+     - 664
      - 229
-     - 113.8
+     - 113.0
    * - ``voxel_skid`` (5), register slices on the memory channels
-     - 3,579
+     - 3,589
      - 1,324
-     - 626.2
+     - 627.4
    * - port registers, idle logic and root clock gate
-     - 4,314
+     - 4,359
      - 458
-     - 549.0
+     - 551.7
    * - ``gemlik_voxel``, planned 20,000 cells
-     - 32,589
-     - 13,092
-     - 5,873.8
+     - 38,327
+     - 15,236
+     - 6,815.2
 
 Top, without the partitions:
 
@@ -610,46 +610,47 @@ Top, without the partitions:
      - Flops
      - Area
    * - ``top_mem_slice``
-     - 3,026
+     - 3,024
      - 1,331
      - 547.7
    * - ``top_ahb_regs``
-     - 1,094
+     - 1,095
      - 247
-     - 159.4
+     - 159.5
    * - ``top_sequencer``
-     - 981
+     - 980
      - 205
-     - 148.5
+     - 148.8
    * - ``top_vox_slice``
      - 543
      - 261
      - 102.3
    * - ``top_cdc``
-     - 294
+     - 305
      - 213
-     - 69.7
+     - 70.2
    * - ``top_reset_sync`` and the slice clock gate
      - 5
      - 2
      - 1.1
    * - other logic
-     - 1,384
+     - 1,363
      - 0
-     - 68.5
+     - 67.8
    * - ``gemlik_vms``, planned 9,000 cells
-     - 7,327
+     - 7,315
      - 2,259
-     - 1,097.2
+     - 1,097.4
 
 The lane is within its plan, and its eight SRAMs take 2,202 um2 of its area.
-The voxel partition is 63% over its planned 20,000 cells because it holds the
+The voxel partition is 92% over its planned 20,000 cells because it holds the
 storage that this plan requires. The four lane FIFOs of ``LANE_FIFO_DEPTH``
-entries hold 4,212 flops, the sixteen divider stages 2,450 and the refill
-scheduler's fetch table and lane buffers 3,246. These 9,908 flops and their
-write enables alone come to about half of the planned count, and the count is
-reported as it stands. With four lanes the design has 131,348 cells against
-the planned 121,000.
+entries hold 4,212 flops, the sixteen divider stages 2,450, and the refill
+scheduler's fetch table, lane buffers and two-beat queue for each lane 5,390.
+These 12,052 flops and their write enables alone come to more than half of the
+planned count, and the count is reported as it stands. With four lanes the
+design has 137,074 cells against the planned 121,000, with ``RUN_DEPTH`` at
+the smallest accepted value. The tables are from the netlists of commit e0eeb3f.
 
 Partition outlines
 ------------------
