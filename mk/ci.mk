@@ -4,11 +4,12 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
 # Function checks on the RTL
-# Mutants join once every bench run passes.
-# The bench runs once, at the top; the partitions are tested where they stand.
+# The bench runs once, at the top, with its mutants and coverage; the partitions
+# are tested where they stand.
 .PHONY: ci-function ci-design ci-early ci-flow ci-equiv test
 ci-function:
-	$(SIGNOFF) run signoff/gemlik_vms.toml --only lock,design,bench --out $(CI_OUT)/function
+	$(SIGNOFF) run signoff/gemlik_vms.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(CI_OUT)/function
 
 ci-design:
 	$(SIGNOFF) run signoff/gemlik_lane.toml --only lock,design --out $(CI_OUT)/design_lane

@@ -44,3 +44,10 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [[rebuilt]]
 committed = "signoff/gemlik_vms_sources.toml"
 built = "build/top/power_sources.toml"
+
+# The four-state reset check must fail when a control register loses its reset.
+[[fault]]
+name = "xstate_unreset"
+patch = "tests/faults/xstate_unreset.patch"
+command = "make check-xstate"
+says = "is unknown"
