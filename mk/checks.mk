@@ -13,6 +13,7 @@ SCAN_RUN = $(PYTHON) scripts/check_scan_chains.py --models $(CHECK_MODELS) --sim
 SIGNOFF_REPORTS ?= build/signoff
 
 .PHONY: checks check-models check-scan check-scan-lane check-scan-voxel check-scan-top check-slvt check-ir check-flat check-faults
+.PHONY: check-idle-power check-idle-power-fault check-clock-tree check-clock-tree-fault
 
 checks: check-scan check-slvt check-flat check-ir
 
@@ -91,3 +92,78 @@ check-faults: $(CHECKS)/models/cells.v
 	  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib --platform $(PLATFORM_DIR) \
 	  --timer "$(PNR_RUN)" --threads $(TOOL_THREADS) --out $(FAULTS)/flat
 	@echo "faults: every bad input failed its check"
+
+# Idle power against full load
+# The workload run dumps the RTL's activity, and each level's routed netlist is timed at the
+# typical corner in both of its windows.
+POWER := $(CHECKS)/power
+POWER_SIM := $(POWER)/sim/Vgemlik_vms_power_tb
+POWER_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/gemlik_vms.json"))["files"]))')
+POWER_TB := tb/models/fakeregfile_128x64.sv tb/models/ICGx2_ASAP7_75t_R.sv tb/gemlik_tb_memory.sv \
+  tb/gemlik_tb_traffic.sv tb/gemlik_tb_voxel_sink.sv tb/gemlik_tb_ahb_manager.sv tb/gemlik_vms_tb.sv \
+  tb/gemlik_vms_power_tb.sv
+POWER_RUN = $(PYTHON) scripts/check_idle_power.py --scope gemlik_vms_power_tb/bench/dut \
+  --level lane gemlik_lane build/lane/final.v build/lane/final.spef constraints/gemlik_lane_func.sdc \
+    u_lane0,u_lane1,u_lane2,u_lane3 \
+  --level voxel gemlik_voxel build/voxel/final.v build/voxel/final.spef constraints/gemlik_voxel_func.sdc u_voxel \
+  --level top gemlik_vms build/top/final.v build/top/final.spef constraints/gemlik_vms_func.sdc . \
+  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib build/lane/views/gemlik_lane_tt.lib \
+    build/voxel/views/gemlik_voxel_tt.lib \
+  --platform $(PLATFORM_DIR) --corner TT --timer "$(PNR_RUN)" --threads $(TOOL_THREADS)
+
+$(POWER_SIM): $(POWER_RTL) $(POWER_TB)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --trace -j $(TOOL_THREADS) --top-module gemlik_vms_power_tb -Mdir $(@D) \
+	  -o $(@F) $(POWER_RTL) $(POWER_TB) > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+$(POWER)/workload.vcd: $(POWER_SIM)
+	@echo "power: workload run with its activity dump"
+	$(POWER_SIM) +test=workload +dump=$@ > $(POWER)/workload.log 2>&1 || { tail -20 $(POWER)/workload.log; rm -f $@; exit 1; }
+	@grep '^SPAN' $(POWER)/workload.log
+
+check-idle-power: $(POWER)/workload.vcd
+	$(POWER_RUN) --bench-log $(POWER)/workload.log --vcd $(POWER)/workload.vcd --out $(POWER)/report
+
+# Bad inputs of the idle check, after a clean pass
+# The first keeps the partition clocks running through the idle span, the second loses
+# the idle span from the log. Each must fail for its own reason.
+check-idle-power-fault: check-idle-power
+	@mkdir -p $(POWER)/fault
+	@echo "faults: partition clocks held on in the idle span"
+	$(POWER_SIM) +test=workload +clocks_on_idle +dump=$(POWER)/fault/clocks_on.vcd > $(POWER)/fault/clocks_on.log 2>&1
+	! $(POWER_RUN) --bench-log $(POWER)/fault/clocks_on.log --vcd $(POWER)/fault/clocks_on.vcd \
+	  --out $(POWER)/fault/clocks_on > $(POWER)/fault/clocks_on.txt 2>&1
+	grep 'FAIL clock gates toggled in the idle window' $(POWER)/fault/clocks_on.txt
+	@echo "faults: idle span missing from the bench log"
+	tac $(POWER)/workload.log | awk '!cut && /^SPAN idle/ {cut = 1; next} {print}' | tac > $(POWER)/fault/no_idle.log
+	! $(POWER_RUN) --bench-log $(POWER)/fault/no_idle.log --vcd $(POWER)/workload.vcd \
+	  --out $(POWER)/fault/no_idle > $(POWER)/fault/no_idle.txt 2>&1
+	grep 'FAIL .* no idle span after the frame' $(POWER)/fault/no_idle.txt
+	@echo "faults: the idle check failed on both bad inputs"
+
+# Insertion delay, skew and balance of every level's clock trees
+TREE_LEVELS = --level lane build/lane/final.odb build/lane/final.spef constraints/gemlik_lane_func.sdc $(1) \
+  --level voxel build/voxel/final.odb build/voxel/final.spef constraints/gemlik_voxel_func.sdc clk_core
+TREE_RUN = $(PYTHON) scripts/report_clock_tree.py --top top --top-module gemlik_vms \
+  --partition u_lane0=lane u_lane1=lane u_lane2=lane u_lane3=lane u_voxel=voxel \
+  --netlist lane=build/lane/final.v voxel=build/voxel/final.v top=build/top/final.v \
+  --view lane=build/lane/views/gemlik_lane_ss.lib voxel=build/voxel/views/gemlik_voxel_ss.lib \
+  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  --platform $(PLATFORM_DIR) --corner SS --timer "$(PNR_RUN)" --threads $(TOOL_THREADS)
+TREE_TOP = --level top build/top/final.odb build/top/final.spef constraints/gemlik_vms_func.sdc clk_core,hclk
+
+check-clock-tree:
+	$(TREE_RUN) $(call TREE_LEVELS,clk_core) $(TREE_TOP) --out $(CHECKS)/clock_tree
+
+# Bad inputs of the clock tree report, each failing for its own reason
+check-clock-tree-fault:
+	@mkdir -p $(CHECKS)/clock_tree_fault
+	@echo "faults: a clock that the lane does not have"
+	! $(TREE_RUN) $(call TREE_LEVELS,clk_core$(comma)hclk) $(TREE_TOP) \
+	  --out $(CHECKS)/clock_tree_fault/lane_hclk > $(CHECKS)/clock_tree_fault/lane_hclk.txt 2>&1
+	grep 'FAIL lane exited .*no clock hclk' $(CHECKS)/clock_tree_fault/lane_hclk.txt
+	@echo "faults: the voxel level left out"
+	! $(TREE_RUN) --level lane build/lane/final.odb build/lane/final.spef constraints/gemlik_lane_func.sdc clk_core \
+	  $(TREE_TOP) --out $(CHECKS)/clock_tree_fault/no_voxel > $(CHECKS)/clock_tree_fault/no_voxel.txt 2>&1
+	grep 'FAIL partition u_voxel names level voxel, which is not given' $(CHECKS)/clock_tree_fault/no_voxel.txt
+	@echo "faults: the clock tree report failed on both bad inputs"
