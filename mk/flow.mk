@@ -28,6 +28,7 @@ SPARES_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl spare_cells.t
 CTS_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl cts.tcl)
 GROUTE_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl groute.tcl)
 ROUTE_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl route.tcl)
+ECO_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl eco.tcl)
 PARTITION_VIEWS := build/lane/views/gemlik_lane.lef build/lane/views/gemlik_lane_ss.lib \
 	build/voxel/views/gemlik_voxel.lef build/voxel/views/gemlik_voxel_ss.lib
 PARTITION_FAST_VIEWS := build/lane/views/gemlik_lane_ff.lib build/voxel/views/gemlik_voxel_ff.lib
@@ -141,9 +142,16 @@ build/$(1)/groute.odb: build/$(1)/cts.odb build/$(1)/groute.stamp
 build/$(1)/route.stamp: FORCE $(2)
 	@$$(STAMP) $$@ $(2) $$(ROUTE_TCL) flow/$(1)/setup.tcl flow/$(1)/route.tcl
 
-build/$(1)/final.odb: build/$(1)/groute.odb build/$(1)/route.stamp
+build/$(1)/route.odb: build/$(1)/groute.odb build/$(1)/route.stamp
 	@echo "flow: $(1) detailed route"
 	set -o pipefail; $$(PNR_RUN) flow/$(1)/route.tcl 2>&1 | tee build/$(1)/logs/route.log
+
+build/$(1)/eco.stamp: FORCE $(2)
+	@$$(STAMP) $$@ $(2) $$(ECO_TCL) flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+
+build/$(1)/final.odb: build/$(1)/route.odb build/$(1)/eco.stamp
+	@echo "flow: $(1) routed ECO"
+	set -o pipefail; $$(PNR_RUN) flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/logs/eco.log
 
 build/$(1)/reports/final_spares.txt: build/$(1)/final.odb scripts/check_spares.py scripts/check_placed.py
 	set -o pipefail; $$(PYTHON) scripts/check_spares.py --def build/$(1)/final.def --lef $$(KIT_LEFS) $(3) $(4) \

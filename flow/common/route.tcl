@@ -32,33 +32,16 @@ check_placement -verbose
 check_supplies {VDD VSS}
 check_macros
 
-# Save the final layout
-write_db $stage_dir/final.odb
-write_def $stage_dir/final.def
-write_verilog $stage_dir/final.v
-puts "route: saved $stage_dir/final.odb"
+# Save the routed layout
+write_db $stage_dir/route.odb
+write_def $stage_dir/route.def
+puts "route: saved $stage_dir/route.odb"
 
-# Time on extracted wires at both corners
+# Extract the wires for the ECO stage
 # Extraction refuses a layout with shorts, so a route with violations goes without it.
 if {$drc_count > 0} {
   error "route: $drc_count violations in $stage_dir/reports/route_drc.rpt"
 }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/final.spef
-read_spef $stage_dir/final.spef
-set timing_report $stage_dir/reports/final_timing.rpt
-report_clock_skew -digits 1 > $timing_report
-report_clock_latency -digits 1 >> $timing_report
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -group_path_count 10 -format end >> $timing_report
-  report_checks -path_delay min -scenes $corner -group_path_count 10 -format end >> $timing_report
-}
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $timing_report
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $timing_report
-report_design_area >> $timing_report
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
-puts "route: timing in $timing_report"
+write_spef $stage_dir/route.spef
+puts "route: parasitics in $stage_dir/route.spef"
