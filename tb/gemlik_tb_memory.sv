@@ -83,6 +83,7 @@ module gemlik_tb_memory (
   int wready_hold = 0;
   int wready_every = 0;
   longint wready_blocked_until = 0;
+  longint awready_blocked_until = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
   // error injection
@@ -175,6 +176,10 @@ module gemlik_tb_memory (
 
   task automatic block_wready(input int cycles);
     wready_blocked_until = longint'(cycle) + longint'(cycles);
+  endtask
+
+  task automatic block_awready(input int cycles);
+    awready_blocked_until = longint'(cycle) + longint'(cycles);
   endtask
 
   task automatic arm_error(input logic on_read, input int pass, input int ordinal,
@@ -391,7 +396,8 @@ module gemlik_tb_memory (
 
       // drive the readies for the next cycle
       arready <= pattern(arready_percent, arready_hold, arready_every);
-      awready <= pattern(awready_percent, awready_hold, awready_every);
+      awready <= pattern(awready_percent, awready_hold, awready_every)
+                 && longint'(cycle) >= awready_blocked_until;
       wready <= pattern(wready_percent, wready_hold, wready_every)
                 && longint'(cycle) >= wready_blocked_until;
     end

@@ -551,8 +551,13 @@ module gemlik_tb_traffic
     write_burst_t burst;
     beats = int'(len) + 1;
     buffer = which_buffer(addr, beats);
+
+    // Pass 0 may offer its first write address before its first point read.
     if (read_pass < 0) begin
-      fail($sformatf("%s: write at %h before any read", frame_name, addr));
+      if (buffer != dest_buffer(0)) begin
+        fail($sformatf("%s: write at %h before any read", frame_name, addr));
+      end
+      start_pass(0);
     end
 
     // A pass may offer its first write address before its first read.

@@ -32,6 +32,14 @@ module gemlik_vms_tb;
   localparam int CODE_DECERR = 3;
   localparam int CODE_CORE_RESET = 4;
 
+  // pass 0 goal in beats per 1,000 cycles, with no back-pressure
+  localparam int PASS0_GOAL = 950;
+
+  // The first points of boundary_big make a frame of two merge passes at
+  // fan-in 32, so the last pass refills from all 32 leaves.
+  localparam int WIDE_POINTS = 8189;
+  localparam int WIDE_FANIN = 32;
+
   // clocks and resets
   logic        clk_core;
   logic        hclk;
@@ -378,6 +386,141 @@ module gemlik_vms_tb;
     end
   endtask
 
+  // quantize one axis, flooring as the specification requires
+  function automatic logic [15:0] quantize_axis(input logic [15:0] position, input logic [15:0] origin,
+                                                input logic [15:0] scale);
+    longint scaled;
+    scaled = ((longint'($signed(position)) - longint'($signed(origin))) * longint'(scale) + 128) >>> 8;
+    if (scaled < 0) begin
+      return 16'h0000;
+    end
+    if (scaled > 65535) begin
+      return 16'hFFFF;
+    end
+    return 16'(scaled);
+  endfunction
+
+  function automatic logic [63:0] point_entry(input logic [63:0] word);
+    logic [15:0] axis [3];
+    logic [15:0] origin [3];
+    logic [47:0] code;
+    origin = '{case_origin_x, case_origin_y, case_origin_z};
+    for (int index = 0; index < 3; index++) begin
+      axis[index] = quantize_axis(word[16 * index +: 16], origin[index], case_scale);
+    end
+    code = '0;
+    for (int level = 0; level < 16; level++) begin
+      for (int index = 0; index < 3; index++) begin
+        code[3 * level + index] = axis[index][level];
+      end
+    end
+    return {code, word[63:48]};
+  endfunction
+
+  // Plan a frame and list its runs and voxels from the points and configuration of the current case.
+  task automatic model_case(output int quads, output int passes, output int fanin,
+                            output int pass_runs [$], output int run_lengths [$],
+                            output logic [63:0] entries [$], output logic [127:0] voxels [$]);
+    logic [63:0] point_entries [$];
+    logic [63:0] sorted [$];
+    longint lane_points;
+    longint power;
+    longint stride;
+    longint runs;
+    logic [47:0] code;
+    longint count;
+    longint total;
+
+    pass_runs.delete();
+    run_lengths.delete();
+    entries.delete();
+    voxels.delete();
+    foreach (case_words[index]) begin
+      point_entries.push_back(point_entry(case_words[index]));
+    end
+
+    // find the least P with 32^P >= 4 Q, then the least fan-in F with F^P >= 4 Q
+    lane_points = (longint'(case_points) + 3) / 4;
+    quads = int'((lane_points + longint'(RUN_DEPTH) - 1) / longint'(RUN_DEPTH));
+    passes = 1;
+    power = 32;
+    while (power < 4 * longint'(quads)) begin
+      passes++;
+      power *= 32;
+    end
+    fanin = 4;
+    forever begin
+      power = 1;
+      repeat (passes) power *= longint'(fanin);
+      if (power >= 4 * longint'(quads)) begin
+        break;
+      end
+      fanin += 4;
+    end
+
+    // list one pass 0 run per quad and lane
+    for (int quad = 0; quad < quads; quad++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        sorted.delete();
+        for (int slot = 0; slot < RUN_DEPTH; slot++) begin
+          longint point;
+          point = 4 * (longint'(quad) * longint'(RUN_DEPTH) + longint'(slot)) + longint'(lane);
+          if (point < longint'(case_points)) begin
+            sorted.push_back(point_entries[point]);
+          end
+        end
+        sorted.sort();
+        run_lengths.push_back(sorted.size());
+        foreach (sorted[index]) begin
+          entries.push_back(sorted[index]);
+        end
+      end
+    end
+    pass_runs.push_back(4 * quads);
+
+    // list the runs of each merge pass that writes back, one stride of points each
+    stride = longint'(RUN_DEPTH);
+    for (int pass = 1; pass < passes; pass++) begin
+      stride *= longint'(fanin);
+      runs = (longint'(case_points) + stride - 1) / stride;
+      for (longint run = 0; run < runs; run++) begin
+        sorted.delete();
+        for (longint point = run * stride; point < (run + 1) * stride && point < longint'(case_points); point++) begin
+          sorted.push_back(point_entries[point]);
+        end
+        sorted.sort();
+        run_lengths.push_back(sorted.size());
+        foreach (sorted[index]) begin
+          entries.push_back(sorted[index]);
+        end
+      end
+      pass_runs.push_back(int'(runs));
+    end
+
+    // sum equal codes into voxels in ascending code order
+    sorted = point_entries;
+    sorted.sort();
+    count = 0;
+    total = 0;
+    code = '0;
+    foreach (sorted[index]) begin
+      if (count > 0 && sorted[index][63:16] == code) begin
+        count++;
+        total += longint'(sorted[index][15:0]);
+      end else begin
+        if (count > 0) begin
+          voxels.push_back({40'(total), 24'(count), 16'(total / count), code});
+        end
+        code = sorted[index][63:16];
+        count = 1;
+        total = longint'(sorted[index][15:0]);
+      end
+    end
+    if (count > 0) begin
+      voxels.push_back({40'(total), 24'(count), 16'(total / count), code});
+    end
+  endtask
+
   // register access
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
     u_ahb.write_word(addr, data);
@@ -545,6 +688,10 @@ module gemlik_vms_tb;
     run_clean(name);
     $display("SPAN busy %0.1f %0.1f ns", busy_started / 1ns, irq_seen_at / 1ns);
     print_figures();
+    if (u_traffic.pass0_rate() < longint'(PASS0_GOAL)) begin
+      fail($sformatf("%s: pass 0 took %0d point beats per 1000 cycles, the goal is %0d", name,
+                     u_traffic.pass0_rate(), PASS0_GOAL));
+    end
     idle_span(1000);
   endtask
 
@@ -829,6 +976,12 @@ module gemlik_vms_tb;
     end
     u_memory.block_wready(200);
     $display("bench: WREADY held low for 200 cycles from cycle %0d", core_cycle);
+
+    // Hold AWREADY low while pass 1 writes. The memory takes write data
+    // ahead of its address, so the write addresses queue up in the design.
+    wait_traffic(1, 8);
+    u_memory.block_awready(200);
+    $display("bench: AWREADY held low for 200 cycles from cycle %0d", core_cycle);
     wait_irq(frame_limit(), "stalls");
     finish_done();
     run_clean("fault");
@@ -1010,6 +1163,81 @@ module gemlik_vms_tb;
     run_clean("boundary_big");
   endtask
 
+  function automatic logic same_case(input int quads, input int passes, input int fanin,
+                                     input int pass_runs [$], input int run_lengths [$],
+                                     input logic [63:0] entries [$], input logic [127:0] voxels [$]);
+    if (quads != case_quads || passes != case_passes || fanin != case_fanin
+        || pass_runs.size() != case_pass_runs.size() || run_lengths.size() != case_run_lengths.size()
+        || entries.size() != case_entries.size() || voxels.size() != case_voxels.size()) begin
+      return 1'b0;
+    end
+    foreach (pass_runs[index]) begin
+      if (pass_runs[index] != case_pass_runs[index]) begin
+        return 1'b0;
+      end
+    end
+    foreach (run_lengths[index]) begin
+      if (run_lengths[index] != case_run_lengths[index]) begin
+        return 1'b0;
+      end
+    end
+    foreach (entries[index]) begin
+      if (entries[index] != case_entries[index]) begin
+        return 1'b0;
+      end
+    end
+    foreach (voxels[index]) begin
+      if (voxels[index] != case_voxels[index]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic test_wide();
+    int points;
+    int quads;
+    int passes;
+    int fanin;
+    int pass_runs [$];
+    int run_lengths [$];
+    logic [63:0] entries [$];
+    logic [127:0] voxels [$];
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+
+    // check the bench's plan and runs against the case file first
+    load_case("boundary_big");
+    model_case(quads, passes, fanin, pass_runs, run_lengths, entries, voxels);
+    if (!same_case(quads, passes, fanin, pass_runs, run_lengths, entries, voxels)) begin
+      fail($sformatf("%s: the bench's plan, runs or voxels differ from the case file", case_name));
+    end
+    $display("bench: plan, runs and voxels of %s recomputed", case_name);
+
+    // cut the points and plan again
+    if (!$value$plusargs("wide_points=%d", points)) begin
+      points = WIDE_POINTS;
+    end
+    if (points < 1 || points > case_words.size()) begin
+      fail($sformatf("wide: %0d points asked, %s has %0d", points, case_name, case_words.size()));
+    end
+    while (case_words.size() > points) begin
+      void'(case_words.pop_back());
+    end
+    case_name = "wide";
+    case_points = points;
+    model_case(case_quads, case_passes, case_fanin, case_pass_runs, case_run_lengths, case_entries,
+               case_voxels);
+    if (case_passes != 2 || case_fanin != WIDE_FANIN) begin
+      fail($sformatf("wide: %0d points give %0d merge passes of fan-in %0d, the run needs 2 of %0d",
+                     points, case_passes, case_fanin, WIDE_FANIN));
+    end
+    program_case();
+    prepare_case();
+    start_frame();
+    wait_irq(frame_limit(), case_name);
+    finish_done();
+  endtask
+
   // test selection
   logic test_ready;
 
@@ -1019,7 +1247,7 @@ module gemlik_vms_tb;
       test_name = "workload";
     end
     $display("bench: test %s, clk_core period %0.3f ns", test_name, period_ns);
-    if (!(test_name inside {"workload", "morton", "counts", "slverr", "decerr", "core_reset", "hclk_reset", "stalls", "ahb", "boundary"})) begin
+    if (!(test_name inside {"workload", "morton", "counts", "slverr", "decerr", "core_reset", "hclk_reset", "stalls", "ahb", "boundary", "wide"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     reset_all();
@@ -1110,6 +1338,14 @@ module gemlik_vms_tb;
     wait (test_ready);
     if (test_name == "boundary") begin
       test_boundary();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "wide") begin
+      test_wide();
       finish_test();
     end
   end
