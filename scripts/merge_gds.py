@@ -1,5 +1,6 @@
 # GDS merge of a routed level
 
+import os
 import re
 import sys
 
@@ -8,13 +9,14 @@ import pya
 # Read the routed DEF with the technology's layer map
 # The cell LEFs give each master its size, which a flipped placement needs, and
 # the macros stay empty cells that the cell libraries then fill. The paths are
-# given in full, because the kit's LEF paths count from the DEF's folder, and
-# the signal vias would be lost without a word.
+# made absolute, because the reader takes LEF paths from the DEF's folder: the
+# signal vias would be lost, and a partition would become a dummy macro that a
+# flipped placement puts a whole width off, without an error.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = lef.split()
+config.lef_files = [os.path.abspath(path) for path in lef.split()]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 2
 options.lefdef_config = config
