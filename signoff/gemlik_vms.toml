@@ -51,3 +51,38 @@ name = "xstate_unreset"
 patch = "tests/faults/xstate_unreset.patch"
 command = "make check-xstate"
 says = "is unknown"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both have HTRANS[1] set and IDLE and BUSY both have it clear, and the registers treat SEQ like NONSEQ and BUSY like IDLE, so HTRANS[0] adds nothing"
+
+# Clock domain crossings between clk_core and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge", "u_sequencer.frame_busy"]
+reason = "the START request and its acknowledge form a four-phase handshake, and the busy flag is a level; each crosses through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_last"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc.core_reset_state"]
+reason = "the core reset state is a level that reaches the hclk domain through a two-flop synchronizer and clears the request there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.point_addr", "u_ahb_regs.point_count", "u_ahb_regs.scratch0_addr", "u_ahb_regs.scratch1_addr", "u_ahb_regs.origin_x", "u_ahb_regs.origin_y", "u_ahb_regs.origin_z", "u_ahb_regs.scale"]
+reason = "the configuration registers are held from the START write until the acknowledge, and clk_core copies them only when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.frame_code"]
+to = ["u_cdc.frame_code"]
+reason = "the result code is set before the busy flag falls and held after it, and hclk captures it on the synchronized falling edge of busy"
