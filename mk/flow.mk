@@ -196,7 +196,7 @@ $(eval $(call partition_views,lane,$(LANE_SDC)))
 $(eval $(call partition_views,voxel,$(VOXEL_SDC)))
 
 # Supply feed points of the top, from its routed straps
-TOP_FEED_PITCH := 43.2
+TOP_FEED_PITCH := 21.6
 build/top/power_sources.toml: build/top/final.odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def build/top/final.def --pitch $(TOP_FEED_PITCH) --out $@
 
