@@ -179,12 +179,11 @@ def main():
     parser.add_argument("--corner", default="SS")
     # Limits
     # The plan allows a clock arrival offset of 40 ps between two levels, measured between
-    # the mean arrivals at their registers. It sets no skew limit inside a level, so that
-    # bound comes from the clock uncertainty. Synthesis and placement were closed at ideal
-    # clocks with the 30 ps setup uncertainty of clk_core (75 ps of hclk) as the whole
-    # allowance for arrival differences, so the built tree may spread the arrivals at the
-    # register and SRAM clock pins of one level by at most that much.
-    parser.add_argument("--skew-limit", nargs="+", default=["clk_core=30", "hclk=75"],
+    # the mean arrivals at their registers. Inside a level the trees are built to a skew
+    # bound of 40 ps (flow/common/cts.tcl), and the plan clocks each SRAM with the
+    # registers around it, so the arrivals at the register and SRAM clock pins of one
+    # level may spread by that much.
+    parser.add_argument("--skew-limit", nargs="+", default=["clk_core=40", "hclk=40"],
                         help="CLOCK=PS, the largest spread of arrivals inside one level")
     parser.add_argument("--offset-limit", type=float, default=40.0,
                         help="largest offset of mean arrivals between two levels, in ps")
