@@ -12,8 +12,8 @@ You receive it as one hard block in ASAP7. It holds four lane partitions
 (``gemlik_lane``) and the voxel partition (``gemlik_voxel``) as hardened
 macros, and the top's own logic between them. It is timed for 1.0 GHz on
 ``clk_core`` and 400 MHz on ``hclk`` at the slow corner (SS, 0.63 V, 100 C).
-Its outline is 412.83 x 187.11 um, it routes on M1 to M7, and its supply pins
-are M7 straps of 0.288 um at a pitch of 8.64 um. The memory port is on the
+Its outline is 419.20 x 198.18 um, it routes on M1 to M7, and its supply pins
+are vertical M7 straps of 1.152 um, with a VDD and a VSS strap every 8.64 um. The memory port is on the
 south edge, the voxel stream on the east edge, AHB-Lite and ``irq`` on the
 west edge, and the clocks, the core reset and the scan pins on the north edge.
 
@@ -96,6 +96,19 @@ synchronized, so it must meet the ``hclk`` budget of :doc:`plan`. The two
 resets may be asserted alone or together, with the outcome specified in
 :doc:`interface`. The clock uncertainties that the timing assumes are given in
 the section Clocks, resets and modes of :doc:`plan`.
+
+Supply
+------
+
+The block's static IR drop budget of 1.0% at the top level (the partitions add
+their own 1.5%) holds only if the chip feeds it from above. Run M8 straps of
+each rail across the block at most 21.6 um apart, and join each of them to
+every M7 strap of its rail that it crosses. The sign-off of the top feeds the
+block at exactly those crossings, from the file ``signoff/gemlik_vms_sources.toml``
+(written by ``make power-sources``). The drop of the chip's own grid down to
+M8 is not in the block's budget. The block draws its current mostly inside the
+lanes, where each lane's eight SRAMs are counted at their Liberty power plus
+2 mW.
 
 Buffers for software
 --------------------
