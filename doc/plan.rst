@@ -671,7 +671,7 @@ it from the partition's LEF abstract.
      - Voxel partition
    * - Cells and SRAMs, flops at scan flop size
      - 6,351 um2
-     - 6,828 um2
+     - 7,926 um2
    * - Target utilization
      - 52%
      - 58%
@@ -680,13 +680,16 @@ it from the partition's LEF abstract.
      - 70 to 123
    * - Core
      - 149.310 x 81.810 um (2,765 sites, 303 rows)
-     - 81.810 x 143.910 um (1,515 sites, 533 rows)
+     - 88.182 x 154.980 um (1,633 sites, 574 rows)
    * - Die
      - 151.470 x 83.970 um
-     - 83.970 x 146.070 um
+     - 90.342 x 157.140 um
    * - Utilization after placement
-     - 53.6%
-     - 60.3%
+     - 53.8%
+     - 61.0%
+   * - Utilization after routing, with the clock tree, hold buffers and spares
+     - 58.2%
+     - 70.1%
    * - Range accepted by the placement check
      - 48% to 58%
      - 52% to 64%
@@ -694,6 +697,29 @@ it from the partition's LEF abstract.
 The SRAMs count at their LEF footprint of 8.36 x 33.6 um, 2,247 um2 for the
 eight of a lane. The utilization after placement is cell and macro area over
 core area on the placed design, which includes the buffers of the repair step.
+
+The outlines at RTL freeze (commit e0eeb3f) follow from these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Die area
+     - Derived from
+   * - Lane
+     - 151.470 x 83.970 um
+     - 12,719 um2
+     - 6,351 um2 of cells and SRAMs at 52%
+   * - Voxel partition
+     - 90.342 x 157.140 um
+     - 14,196 um2
+     - 7,926 um2 of cells at 58%
+   * - Top
+     - 419.202 x 198.180 um (2.12 to 1)
+     - 83,077 um2
+     - two lanes in each outer column, the voxel partition with the slice and
+       control bands in the middle one, 10.8 um channels
 
 The top is built from three columns. The west and east columns hold two lanes
 each. The middle column holds a band of 48 rows (12.96 um) along the south
@@ -712,21 +738,18 @@ apart.
      - 2 x 83.970 + 10.8
      - 178.740 um
    * - Middle column
-     - 12.96 + 146.070 + 10.8 + 12.96
-     - 182.790 um
+     - 12.96 + 157.140 + 10.8 + 12.96
+     - 193.860 um
    * - Die height
-     - 2 x 2.16 + 182.790
-     - 187.110 um
+     - 2 x 2.16 + 193.860, on the row grid
+     - 198.180 um
    * - Die width
-     - 2 x 2.16 + 2 x 151.470 + 83.970 + 2 x 10.8
-     - 412.830 um
+     - 2 x 2.16 + 2 x 151.470 + 90.342 + 2 x 10.8, on the site grid
+     - 419.202 um
 
-The top's outline is 412.83 x 187.11 um, or 2.2 to 1, and every channel is
+The top's outline is 419.202 x 198.180 um, or 2.1 to 1, and every channel is
 10.8 um wide, within the 12 um that the specification allows. The middle
-column sets the height, and the lanes are centred in their columns. Note that
-the top's present floorplan database was built from earlier partition views
-(lane 164.700 x 91.260 um, voxel partition 91.152 x 158.760 um), which gave
-446.472 x 199.800 um.
+column sets the height, and the lanes are centred in their columns.
 
 Floorplan
 ---------
