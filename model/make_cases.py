@@ -110,6 +110,57 @@ def clamp_points():
             for index, (x, y, z) in enumerate(coordinates)]
 
 
+def product_offsets(scale, low, high):
+    """Offsets at and next to every power of two, and the least offsets whose
+    products with the scale and with each of its bytes reach each power of two.
+    """
+    values = set()
+    for bit in range(17):
+        for value in (1 << bit, (1 << bit) - 1, (1 << bit) + 1):
+            values.update((value, -value))
+    for factor in (scale >> 8, scale & 0xFF, scale):
+        if factor:
+            for bit in range(8, 26):
+                value = -(-(1 << bit) // factor)
+                values.update((value, -value))
+    return sorted(value for value in values if low <= value <= high)
+
+
+def product_points(config, seed):
+    """Every offset of product_offsets on every axis, the shorter lists repeated."""
+    rng = random.Random(seed)
+    axes = [[origin + offset
+             for offset in product_offsets(config.scale, -32768 - origin,
+                                           32767 - origin)]
+            for origin in config.origin]
+    count = max(len(axis) for axis in axes)
+    return [model.pack_point(axes[0][index % len(axes[0])],
+                             axes[1][index % len(axes[1])],
+                             axes[2][index % len(axes[2])],
+                             rng.randrange(0x10000))
+            for index in range(count)]
+
+
+def group_tail_points(count, seed, fanin, depth):
+    """Points whose codes, at origin -32768 and unit scale, are largest in the
+    last quad of every group of merge pass 1.
+    """
+    rng = random.Random(seed)
+    group_quads = fanin // model.LANES
+    points = []
+    for index in range(count):
+        quad = index // (model.LANES * depth)
+        if quad % group_quads == group_quads - 1:
+            low, high = 0, 32768
+        else:
+            low, high = -32768, 0
+        points.append(model.pack_point(rng.randrange(low, high),
+                                       rng.randrange(low, high),
+                                       rng.randrange(low, high),
+                                       rng.randrange(0x10000)))
+    return points
+
+
 def morton_sorted(points, config):
     return sorted(points,
                   key=lambda word: model.entry_code(model.entry_of(word,
@@ -231,6 +282,27 @@ def frames(depth):
     yield (model.Frame("boundary_big",
                        lidar_points(three_passes, 52, sweep=180.0), wide),
            lambda p: p.passes == 3)
+
+    # quantizer offsets around the powers of two of the offset and its products
+    quantize = (("quantize_a", 0x01B5, (-16384, 5461, -10923)),
+                ("quantize_b", 0xA5FF, (-5461, -16384, 10923)),
+                ("quantize_c", 0xFE01, (-32768, -32768, -32768)))
+    for seed, (name, scale, origin) in enumerate(quantize):
+        config = model.Config(origin=origin, scale=scale,
+                              point_addr=0x04_0000_0000,
+                              scratch0=0x04_1000_0000,
+                              scratch1=0x04_2000_0000)
+        yield (model.Frame(name, product_points(config, 61 + seed), config),
+               lambda p: p.passes == 1)
+
+    # The leaf that drains last in every group of pass 1 is refilled with its
+    # next run before the current one ends, once the bench slows W.
+    tail = model.Config(origin=(-32768, -32768, -32768), scale=0x100,
+                        point_addr=0x08_0000_0000,
+                        scratch0=0x08_1000_0000, scratch1=0x08_2000_0000)
+    yield (model.Frame("prefetch",
+                       group_tail_points(3300, 71, 24, depth), tail),
+           lambda p: p.passes == 2 and p.fanin == 24 and p.groups[1] > 2)
 
 
 def main():

@@ -182,6 +182,10 @@ module gemlik_tb_memory (
     awready_blocked_until = longint'(cycle) + longint'(cycles);
   endtask
 
+  task automatic set_wready_percent(input int percent);
+    wready_percent = percent;
+  endtask
+
   task automatic arm_error(input logic on_read, input int pass, input int ordinal,
                            input logic [1:0] resp);
     inject_armed = 1'b1;

@@ -40,6 +40,18 @@ module gemlik_vms_tb;
   localparam int WIDE_POINTS = 8189;
   localparam int WIDE_FANIN = 32;
 
+  // The prefetch frame runs with WREADY high in a tenth of the cycles. Each
+  // group of pass 1 then merges slower than the next group is fetched, so the
+  // leaf that drains last holds its next run before its current run ends.
+  localparam int PREFETCH_WREADY_PCT = 10;
+
+  // The cut frame claims 2^21 + 4 points, 2^19 + 1 in every lane, and ends on
+  // an error in R beat 400 of pass 0. Its first points are those of the fault
+  // case, and the last quad that they fill is read 232 beats before the error,
+  // far more than the lanes hold, so every such quad is written first.
+  localparam int CUT_POINTS = 4 * ((1 << 19) + 1);
+  localparam int CUT_BEAT = 400;
+
   // clocks and resets
   logic        clk_core;
   logic        hclk;
@@ -417,30 +429,11 @@ module gemlik_vms_tb;
     return {code, word[63:48]};
   endfunction
 
-  // Plan a frame and list its runs and voxels from the points and configuration of the current case.
-  task automatic model_case(output int quads, output int passes, output int fanin,
-                            output int pass_runs [$], output int run_lengths [$],
-                            output logic [63:0] entries [$], output logic [127:0] voxels [$]);
-    logic [63:0] point_entries [$];
-    logic [63:0] sorted [$];
+  // Find the least P with 32^P >= 4 Q, then the least fan-in F with F^P >= 4 Q.
+  task automatic plan_frame(input longint points, output int quads, output int passes, output int fanin);
     longint lane_points;
     longint power;
-    longint stride;
-    longint runs;
-    logic [47:0] code;
-    longint count;
-    longint total;
-
-    pass_runs.delete();
-    run_lengths.delete();
-    entries.delete();
-    voxels.delete();
-    foreach (case_words[index]) begin
-      point_entries.push_back(point_entry(case_words[index]));
-    end
-
-    // find the least P with 32^P >= 4 Q, then the least fan-in F with F^P >= 4 Q
-    lane_points = (longint'(case_points) + 3) / 4;
+    lane_points = (points + 3) / 4;
     quads = int'((lane_points + longint'(RUN_DEPTH) - 1) / longint'(RUN_DEPTH));
     passes = 1;
     power = 32;
@@ -457,6 +450,29 @@ module gemlik_vms_tb;
       end
       fanin += 4;
     end
+  endtask
+
+  // Plan a frame and list its runs and voxels from the points and configuration of the current case.
+  task automatic model_case(output int quads, output int passes, output int fanin,
+                            output int pass_runs [$], output int run_lengths [$],
+                            output logic [63:0] entries [$], output logic [127:0] voxels [$]);
+    logic [63:0] point_entries [$];
+    logic [63:0] sorted [$];
+    longint stride;
+    longint runs;
+    logic [47:0] code;
+    longint count;
+    longint total;
+
+    pass_runs.delete();
+    run_lengths.delete();
+    entries.delete();
+    voxels.delete();
+    foreach (case_words[index]) begin
+      point_entries.push_back(point_entry(case_words[index]));
+    end
+
+    plan_frame(longint'(case_points), quads, passes, fanin);
 
     // list one pass 0 run per quad and lane
     for (int quad = 0; quad < quads; quad++) begin
@@ -709,10 +725,12 @@ module gemlik_vms_tb;
 
   task automatic test_counts();
     string names [$];
+    int wready_percent;
     reg_write(REG_IRQ_ENABLE, 32'h3);
     refuse_zero_count();
     names = '{"count_1", "count_3", "count_5", "count_depth_plus_1", "count_4_depths_plus_1",
-              "count_empty_leaf", "count_distinct", "count_few", "count_same", "count_clamp"};
+              "count_empty_leaf", "count_distinct", "count_few", "count_same", "count_clamp",
+              "quantize_a", "quantize_b", "quantize_c"};
     foreach (names[index]) begin
       run_clean(names[index]);
       if (names[index] == "count_distinct" || names[index] == "count_few") begin
@@ -720,6 +738,13 @@ module gemlik_vms_tb;
                  u_sink.received, u_sink.voxel_rate());
       end
     end
+
+    // slow the W channel for the prefetch frame alone
+    wready_percent = u_memory.wready_percent;
+    u_memory.set_wready_percent(PREFETCH_WREADY_PCT);
+    $display("bench: WREADY high in %0d percent of the cycles for prefetch", PREFETCH_WREADY_PCT);
+    run_clean("prefetch");
+    u_memory.set_wready_percent(wready_percent);
   endtask
 
   task automatic error_frame(input string name, input logic on_read, input int pass,
@@ -749,6 +774,44 @@ module gemlik_vms_tb;
     u_memory.disarm_error();
   endtask
 
+  // Load the fault case's points under a far larger count, and expect the
+  // whole quads of those points in scratch buffer 0 when the error has ended
+  // the frame.
+  task automatic cut_frame(input logic [1:0] resp);
+    int quads;
+    logic [63:0] sorted [$];
+    load_case("fault");
+    quads = case_words.size() / (4 * RUN_DEPTH);
+    case_name = "cut";
+    case_points = CUT_POINTS;
+    plan_frame(longint'(case_points), case_quads, case_passes, case_fanin);
+    case_pass_runs = '{4 * quads};
+    case_run_lengths.delete();
+    case_entries.delete();
+    case_voxels.delete();
+    for (int quad = 0; quad < quads; quad++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        sorted.delete();
+        for (int slot = 0; slot < RUN_DEPTH; slot++) begin
+          sorted.push_back(point_entry(case_words[4 * (quad * RUN_DEPTH + slot) + lane]));
+        end
+        sorted.sort();
+        case_run_lengths.push_back(RUN_DEPTH);
+        foreach (sorted[index]) begin
+          case_entries.push_back(sorted[index]);
+        end
+      end
+    end
+    program_case();
+    prepare_case();
+    u_memory.arm_error(1'b1, 0, CUT_BEAT, resp);
+    start_frame();
+    wait_irq(frame_limit(), case_name);
+    u_traffic.check_buffer(0);
+    finish_failed((resp == RESP_SLVERR) ? CODE_SLVERR : CODE_DECERR, 1'b0);
+    u_memory.disarm_error();
+  endtask
+
   task automatic test_errors(input logic [1:0] resp);
     string chosen;
     logic [1:0] kind;
@@ -761,6 +824,7 @@ module gemlik_vms_tb;
       error_frame("fault", 1'b1, 2, 40, kind);
       error_frame("fault", 1'b0, 1, 3, kind);
       error_frame("fault_short", 1'b1, 0, 12, kind);
+      cut_frame(kind);
     end else begin
       error_frame("fault_short", 1'b1, 1, 30, kind);
       error_frame("fault", 1'b0, 0, 2, kind);
