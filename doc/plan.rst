@@ -400,6 +400,10 @@ accepts ``STALL_SLACK`` (8) points, which covers the registers on both sides.
 While any lane stalls, the voxel partition sends no point beat, and it holds
 RREADY low once its own point buffer is full.
 
+From the second cycle of ``rst_n`` until the first ``pass_start``, every lane
+output is 0 except ``lane_idle``, which is 1, and ``out_last`` and
+``out_data``, which are undefined while ``out_valid`` is 0.
+
 The lane holds ``LANE_FIFO_DEPTH`` (16) credits after reset, one for each
 entry of the voxel partition's FIFO for that lane. Each entry and each mark
 costs a credit, and ``out_credit`` returns up to four in a cycle.
