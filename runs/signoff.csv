@@ -1,0 +1,31 @@
+name,figure,value
+gemlik_lane,bench_merge_entries_per_kcycle,951
+gemlik_lane,bench_pass0_beats_per_kcycle,1000
+gemlik_lane,bench_voxels_per_kcycle,632
+gemlik_lane,cell_area_um2,4797.65
+gemlik_lane,core_area_um2,12215.1
+gemlik_lane,die_area_um2,12718.9
+gemlik_lane,excepted_endpoints,0
+gemlik_lane,exceptions,4
+gemlik_lane,hold_slack_ns,0.012443
+gemlik_lane,period_ns,1
+gemlik_lane,power_mw,54.3616
+gemlik_lane,setup_slack_ns,0.049291
+gemlik_lane,synth_cells,22850
+gemlik_lane,timed_endpoints,29644
+gemlik_lane,wire_length_um,161518
+gemlik_voxel,bench_merge_entries_per_kcycle,951
+gemlik_voxel,bench_pass0_beats_per_kcycle,1000
+gemlik_voxel,bench_voxels_per_kcycle,632
+gemlik_voxel,cell_area_um2,9523.12
+gemlik_voxel,core_area_um2,13666.4
+gemlik_voxel,die_area_um2,14196.3
+gemlik_voxel,excepted_endpoints,0
+gemlik_voxel,exceptions,4
+gemlik_voxel,hold_slack_ns,0.011931
+gemlik_voxel,period_ns,1
+gemlik_voxel,power_mw,10.2101
+gemlik_voxel,setup_slack_ns,0.029695
+gemlik_voxel,synth_cells,38327
+gemlik_voxel,timed_endpoints,65224
+gemlik_voxel,wire_length_um,349095
