@@ -48,7 +48,9 @@ run that covers it. A second review of the plan added cases N1 to N5.
      - The top holds every partition clock enable on during core reset and
        for eight cycles after it. The enable and reset input registers sit
        ahead of the root gate.
-     - four-state simulation after reset; run ``core_reset``
+     - ``make check-xstate`` (core reset alone with the partition clocks
+       gated, no unknown control output after it); run ``core_reset``;
+       gate-level simulation from random starts in the sign-off
    * - R5
      - A bus error or a one-sided reset leaves transfers open, so the next
        frame takes stale read data or write responses.
@@ -83,7 +85,8 @@ run that covers it. A second review of the plan added cases N1 to N5.
      - medium
      - The root is three 2-way nodes with 2-entry output FIFOs and prefetched
        lane heads.
-     - placed timing of the voxel partition (runs/)
+     - routed timing of the voxel partition, which signs off
+       (``runs/r05_first_signoff.rst``)
    * - R10
      - The voxel partition's area was underestimated, so the middle column
        overflows.
