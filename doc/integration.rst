@@ -13,7 +13,7 @@ You receive it as one hard block in ASAP7. It holds four lane partitions
 macros, and the top's own logic between them. It is timed for 1.0 GHz on
 ``clk_core`` and 400 MHz on ``hclk`` at the slow corner (SS, 0.63 V, 100 C).
 Its outline is 419.20 x 198.18 um, it routes on M1 to M7, and its supply pins
-are vertical M7 straps of 1.152 um, with a VDD and a VSS strap every 8.64 um. The memory port is on the
+are vertical M7 straps of 0.576 um, with a VDD and a VSS strap every 2.88 um. The memory port is on the
 south edge, the voxel stream on the east edge, AHB-Lite and ``irq`` on the
 west edge, and the clocks, the core reset and the scan pins on the north edge.
 
@@ -102,7 +102,7 @@ Supply
 
 The block's static IR drop budget of 1.0% at the top level (the partitions add
 their own 1.5%) holds only if the chip feeds it from above. Run M8 straps of
-each rail across the block at most 21.6 um apart, and join each of them to
+each rail across the block at most 10.8 um apart, and join each of them to
 every M7 strap of its rail that it crosses. The sign-off of the top feeds the
 block at exactly those crossings, from the file ``signoff/gemlik_vms_sources.toml``
 (written by ``make power-sources``). The drop of the chip's own grid down to

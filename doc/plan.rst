@@ -1057,7 +1057,7 @@ Power grid, spares and scan
      - M4 to M5
    * - Top
      - M1 and M2 rails, M5 and M6 straps as in the lane, M7 straps
-       (0.288 um, 8.64 um pitch)
+       (0.576 um, 2.88 um pitch)
      - M7 straps
      - M2 to M7
      - M4 to M7

@@ -128,7 +128,7 @@ build/$(1)/reports/spares_check.txt: build/$(1)/spares.odb scripts/check_spares.
 build/$(1)/cts.stamp: FORCE $(2)
 	@$$(STAMP) $$@ $(2) $$(CTS_TCL) flow/$(1)/setup.tcl flow/$(1)/cts.tcl
 
-build/$(1)/cts.odb: build/$(1)/reports/spares_check.txt build/$(1)/cts.stamp $(5)
+build/$(1)/cts.odb: build/$(1)/spares.odb build/$(1)/cts.stamp $(5) | build/$(1)/reports/spares_check.txt
 	@echo "flow: $(1) clock tree"
 	set -o pipefail; $$(PNR_RUN) flow/$(1)/cts.tcl 2>&1 | tee build/$(1)/logs/cts.log
 
@@ -158,7 +158,10 @@ build/$(1)/reports/final_spares.txt: build/$(1)/final.odb scripts/check_spares.p
 	  | tee $$@.partial
 	mv $$@.partial $$@
 
-build/$(1)/final.gds: build/$(1)/final.odb build/$(1)/reports/final_spares.txt scripts/merge_gds.py $(6)
+build/$(1)/gds.stamp: FORCE
+	@$$(STAMP) $$@ scripts/merge_gds.py
+
+build/$(1)/final.gds: build/$(1)/final.odb build/$(1)/gds.stamp $(6) | build/$(1)/reports/final_spares.txt
 	@echo "flow: $(1) GDS"
 	set -o pipefail; $$(KLAYOUT) -zz -r scripts/merge_gds.py -rd tech=$$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lef="$$(KIT_LEFS) $$(sort $$(filter %.lef,$(3) $(4)))" -rd def_file=build/$(1)/final.def -rd gds="$$(KIT_GDS) $(6)" -rd empty='$$(GDS_ALLOW_EMPTY)' \
@@ -183,12 +186,15 @@ $(eval $(call level_layout,top,$(TOP_NETLIST) $(TOP_SDC),$(filter %.lef,$(PARTIT
 define partition_views
 views-$(1): build/$(1)/views/gemlik_$(1).lef build/$(1)/views/gemlik_$(1)_tt.lib build/$(1)/views/gemlik_$(1)_ff.lib
 
-build/$(1)/views/gemlik_$(1).lef: build/$(1)/final.odb $(2) $$(VIEWS_TCL) flow/$(1)/setup.tcl flow/$(1)/abstract.tcl
+build/$(1)/views.stamp: FORCE $(2)
+	@$$(STAMP) $$@ $(2) $$(VIEWS_TCL) flow/$(1)/setup.tcl flow/$(1)/abstract.tcl
+
+build/$(1)/views/gemlik_$(1).lef: build/$(1)/final.odb build/$(1)/views.stamp
 	set -o pipefail; VIEW_CORNER=SS $$(PNR_RUN) flow/$(1)/abstract.tcl 2>&1 | tee build/$(1)/logs/abstract_ss.log
 
 build/$(1)/views/gemlik_$(1)_ss.lib: build/$(1)/views/gemlik_$(1).lef ;
 
-build/$(1)/views/gemlik_$(1)_%.lib: build/$(1)/final.odb $(2) $$(VIEWS_TCL) flow/$(1)/setup.tcl flow/$(1)/abstract.tcl
+build/$(1)/views/gemlik_$(1)_%.lib: build/$(1)/final.odb build/$(1)/views.stamp
 	set -o pipefail; VIEW_CORNER=$$(shell echo $$* | tr a-z A-Z) $$(PNR_RUN) flow/$(1)/abstract.tcl 2>&1 \
 	  | tee build/$(1)/logs/abstract_$$*.log
 endef
@@ -196,7 +202,7 @@ $(eval $(call partition_views,lane,$(LANE_SDC)))
 $(eval $(call partition_views,voxel,$(VOXEL_SDC)))
 
 # Supply feed points of the top, from its routed straps
-TOP_FEED_PITCH := 21.6
+TOP_FEED_PITCH := 10.8
 build/top/power_sources.toml: build/top/final.odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def build/top/final.def --pitch $(TOP_FEED_PITCH) --out $@
 

@@ -28,7 +28,8 @@ signoff-top:
 	$(SIGNOFF_RUN) signoff/gemlik_vms.toml
 
 # Own checks of what the command does not measure
-SIGNOFF_OWN := check-xstate check-scan check-slvt check-flat check-ir check-utilization check-spares check-faults
+SIGNOFF_OWN := check-xstate check-scan check-slvt check-flat check-utilization check-spares check-idle-power \
+  check-clock-tree check-ir check-faults check-idle-power-fault check-clock-tree-fault
 signoff-own:
 	$(PYTHON) scripts/run_checks.py $(SIGNOFF_OWN)
 

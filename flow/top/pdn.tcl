@@ -6,15 +6,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps
-# M7 straps run over every column and are the top's supply pins. They are wide because
-# sign-off draws each partition's current from the middle of its pins, so the straps over a
-# lane carry all of its current to the feed points.
+# M7 straps run over every column and are the top's supply pins. They are dense because
+# sign-off draws each partition's current from the middle of its pins, so the few straps
+# near a lane's middle carry all of its current to the feed points. The deck allows M7
+# straps up to 0.64 um wide.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 1.152 -spacing 0.096 -pitch 8.64 -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width 0.576 -spacing 0.096 -pitch 2.88 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
