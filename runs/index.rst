@@ -130,3 +130,47 @@ Areas are standard-cell area in um2 without the SRAMs.
      - 0
      - 22,850
      - 4,798
+   * - :doc:`r05_first_signoff`
+     - c967f0f
+     - lane
+     - whole sign-off, PASS
+     - +49.3
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 22,850
+     - 4,798
+   * - :doc:`r05_first_signoff`
+     - c967f0f
+     - voxel
+     - whole sign-off, PASS
+     - +29.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 38,327
+     - 9,523
+   * - :doc:`r05_first_signoff`
+     - c967f0f
+     - top
+     - whole sign-off, FAIL (ir, drc, levels)
+     - +37.8
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 7,315
+     - 2,343
+   * - :doc:`r05_first_signoff`
+     - 201b177
+     - top
+     - whole sign-off, FAIL (ir)
+     - +28.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 7,315
+     - 2,322
