@@ -151,6 +151,6 @@ testbench brought its mutants to the bar, and the lane then signed off.
      - 1.44%
 
 The last row misses the top's 1.0% share, and with the lane's own 0.55% the
-drop sums to 1.99%, within the specification's 2.5% per rail. The new top
+drop sums to 1.98%, within the specification's 2.5% per rail. The new top
 moved the clock balance: the levels' mean arrivals lie within 30.0 ps, and
 the top's clk_core registers spread by 75.4 ps.
