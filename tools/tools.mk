@@ -68,5 +68,6 @@ equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 
 # Simulator runs
 include tools/sim.mk
+include tools/eco.mk
 
 endif
