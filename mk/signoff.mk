@@ -8,10 +8,11 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_RECORD),--record) -j $(SIGNOFF_JOBS)
 
-.PHONY: signoff signoff-build signoff-lane signoff-voxel signoff-top signoff-own check-utilization check-spares
+.PHONY: signoff-revb signoff signoff-build signoff-lane signoff-voxel signoff-top signoff-own check-utilization check-spares
 
 signoff:
-	$(PYTHON) scripts/run_checks.py signoff-build signoff-lane signoff-voxel signoff-top signoff-own
+	$(PYTHON) scripts/run_checks.py signoff-build signoff-lane signoff-voxel signoff-top signoff-own \
+	  signoff-revb
 
 # Layouts, GDS and partition views of every level, and the top's feed points
 signoff-build:
@@ -44,3 +45,10 @@ check-utilization:
 # Spare cells of each routed level
 check-spares: $(foreach level,$(LEVELS),build/$(level)/reports/final_spares.txt)
 	@grep -H "as planned" $^
+
+# Revision B: the metal-only ECO on the routed databases, its own sign-off of the lane
+# and the top, and its checks
+signoff-revb:
+	$(PYTHON) scripts/run_checks.py revb bench-revb equiv-revb xor-revb xor-revb-fault equiv-revb-fault
+	$(SIGNOFF_RUN) signoff/gemlik_lane_revb.toml
+	$(SIGNOFF_RUN) signoff/gemlik_vms_revb.toml

@@ -1,0 +1,113 @@
+Revision B
+==========
+
+Revision B of Gemlik-VMS changes two functions in metal and vias alone. Every
+base layer below M1 stays as in revision A, and no cell is added, moved or
+resized. The new logic uses the spare gates that revision A placed in clusters
+over each level, and each lane is changed once in the lane's own layout, which
+the top then instantiates four times as before.
+
+The working tree stays at revision A, so that ``make`` keeps rebuilding
+revision A. Revision B lives in the patches of this folder, which are applied to
+a copy of the sources, and in the change scripts of ``flow/eco``, which edit
+revision A's routed databases.
+
+Patches
+-------
+
+Each patch applies with ``patch -p1`` to a copy of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Files
+     - Change
+   * - ``revb_refill_free.patch``
+     - ``rtl/gemlik_pkg.sv``
+     - ``REFILL_FREE`` goes from 64 to 32. A leaf requests its 16-entry refill
+       once 32 entries of its ring are free, still with one request
+       outstanding.
+   * - ``revb_ahb_error.patch``
+     - ``rtl/top_ahb_regs.sv``
+     - ``ERROR_DECODE`` is set. A write to a read-only word (ID, STATUS,
+       PARAM) or to an unmapped address gets the two-cycle ERROR response and
+       writes nothing.
+   * - ``revb_bench.patch``
+     - ``tb/gemlik_tb_ahb_manager.sv``, ``tb/gemlik_vms_tb.sv``
+     - The manager fails on an OKAY to a write of a read-only or unmapped
+       address. The ``ahb`` run writes ten such addresses, among them
+       unmapped aliases of writable words, and expects ERROR with one wait
+       state from each. It then reads all 16 words back unchanged.
+
+Layout change
+-------------
+
+The change scripts find the logic by register name and by the structure of
+revision A's netlist, and stop with a message where that structure is not
+found. They connect spare gates by editing connections, route the touched nets
+again on revision A's routes and check that every cell keeps its master, place
+and orientation.
+
+In each of the eight leaves of the lane, the refill comparator is an OA331 whose
+B group holds ``!occupancy[6]``, ``occupancy[7]`` and the net for
+``occupancy[5:0] == 0``. The script puts ``!occupancy[5] | occupancy[4:0] == 0``
+on that pin, built from a NAND3, a NAND2, an INV and an OAI22 of the nearest
+cluster. The term then reads occupancy 97 to 127 instead of 65 to 127, which is
+ring_free below 32 instead of below 64.
+
+At the top, 13 spare gates decode a write to an unmapped or read-only word
+(``write_error``) and feed three registers of the AHB subordinate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision B next value
+   * - ``ahb_hreadyout``
+     - low after ``write_error`` while HREADYOUT is high, as for a held write
+   * - ``ahb_hresp``
+     - ``write_error`` while HREADYOUT is high, else its own value while
+       HREADYOUT is low
+   * - ``data_write``
+     - as before, but low on a write to a read-only word
+
+The top needs three inverters, three NOR2, two NAND3 and two AO22, more than a
+cluster holds, so nine gates come from the nearest cluster and four from the
+next one.
+
+Building
+--------
+
+You need revision A's routed lane, voxel partition and top with their views
+(``make gds views-lane views-voxel``). The revision B rules read them through
+content stamps only, so they never rebuild revision A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make revb``
+     - patched sources in ``build/revb/src``, synthesis of the patched lane and
+       top, both changed layouts with their DEF, netlist, SPEF and GDS, and the
+       lane's LEF and Liberty views
+   * - ``make revb-lane``, ``make revb-top``
+     - one level
+   * - ``make bench-revb``
+     - every testbench run on the patched RTL
+   * - ``make equiv-revb``
+     - proves each level's changed netlist equal to its patched RTL
+   * - ``make xor-revb``
+     - compares revision A and B below M1, shape by shape and cell by cell
+   * - ``make equiv-revb-fault``, ``make xor-revb-fault``
+     - the bad inputs of both checks: revision A's netlists against the
+       patched RTL, and a lane GDS with one cell moved by a site; each target
+       passes only when its check fails
+
+The sign-off configurations are ``signoff/gemlik_lane_revb.toml`` and
+``signoff/gemlik_vms_revb.toml``. Their ``[frozen]`` tables start from
+revision A's final DEF and keep ports, pins, outline, placement, base layers and
+the clock tree. Run the lane first, because the top's levels check reads the
+lane's report. When that run went to another folder, give it with
+``-D lane_report=FOLDER/report.json``.

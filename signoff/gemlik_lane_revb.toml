@@ -1,0 +1,50 @@
+# Gemlik-VMS lane partition sign-off, revision B
+include = "signoff/gemlik_lane.limits.toml"
+name = "gemlik_lane-revb"
+design = "designs/gemlik_lane_revb.json"
+
+[files]
+synth = "build/revb/lane/synth.v"
+def = "build/revb/lane/final.def"
+gds = "build/revb/lane/final.gds"
+
+# Revision B changes metal and vias alone. The spare gates keep their places and
+# masters, and only their pins move from the tie nets to the new logic.
+[frozen]
+start = "build/lane/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "revision B is a metal-only change on the spare cells of revision A"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gemlik_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemlik_lane_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Partition ports: registered on both sides, 200 ps of channel and clock
+# offset at the top, 400 ps for each level's side of the path
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# The lane's own testbench drives its ports as the voxel partition and the
+# sequencer do, and checks every output in every cycle.
+[[extra_bench]]
+top = "gemlik_lane_tb"
+files = ["tb/gemlik_lane_tb.sv"]
+plusargs = ["+test=reset", "+test=pass0 +seed=1", "+test=pass0 +seed=2", "+test=pass0 +seed=3", "+test=pass1 +seed=4", "+test=pass1 +seed=5", "+test=pass2 +seed=6", "+test=tie +seed=7", "+test=long +seed=8"]
