@@ -14,7 +14,7 @@ partition and a top.
 PASS. The top passes every check but its static IR drop; the open items are
 listed below and in [signoff/pending](signoff/pending). RTL freeze is declared at commit e0eeb3f: from there on an RTL change needs a
 reason from a report, a review or a failing test.
-Revision B is not delivered. This README was brought up to date at commit
+Revision B is built and proved equal to its patched RTL, but not signed off. This README was brought up to date at commit
 bcf2951, and each figure names the run that made it.
 
 ## Targets and results
@@ -100,9 +100,14 @@ Open:
   (`tb/gemlik_lane_tb.sv`, an `[[extra_bench]]`). Through the top bench alone
   the lane's draw is 25 of 30, which would not meet the bar at a release;
   four of the five survivors change no port of the top.
-- Revision B (metal-only ECO of the lane refill threshold and the AHB error
-  response) is in progress and not delivered: no patch, ECO script or
-  sign-off configuration of it has landed.
+- Revision B (eco/README.rst) is built but not signed off. Its ECO netlists
+  are proved equal to the patched RTL (`make equiv-revb`), the layout XOR shows
+  no difference below M1 and no cell added, moved or resized (`make
+  xor-revb`), and the patched bench passes (`make bench-revb`). Sign-off has
+  run on it only with `--only` (23 checks passed on each level, `frozen`
+  included); no whole run of either revision B configuration has been made.
+  The approvals that the specification names for both changes are not the
+  project's to give.
 
 ## Using the repository
 
@@ -120,7 +125,8 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | floorplan and placement of every level |
 | `make route gds` | clock trees, routing, the routed ECO stage and GDS of every level |
 | `make views-lane views-voxel` | the partitions' LEF and Liberty views, one corner a session |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of each level, then the own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off of each level, the own checks, then revision B |
+| `make revb` | revision B: the patched sources, their synthesis and the metal-only ECO of the lane and the top |
 
 Make `build/` a link to a folder outside the checkout before your first run,
 because the databases are large. Each stage redoes itself when the content of
