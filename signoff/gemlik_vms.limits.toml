@@ -65,8 +65,11 @@ output_pct = [0.0, 20.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Static IR drop: the specification's 2.5% per rail is shared as 1.5% at the
+# top, whose grid carries the current of all five partitions, and 1.0% in
+# each partition
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -80,3 +83,9 @@ min = 950
 [[goal]]
 figure = "bench_merge_entries_per_kcycle"
 min = 950
+
+# Outline at RTL freeze: two lanes on each side of the voxel partition, about
+# 2:1, with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 83100
