@@ -60,3 +60,56 @@ $(eval $(call equiv_revb,top,gemlik_vms,gemlik_lane gemlik_voxel))
 .PHONY: equiv-revb equiv-revb-fault
 equiv-revb: equiv-revb-lane equiv-revb-top
 equiv-revb-fault: equiv-revb-lane-fault equiv-revb-top-fault
+
+# Change scripts on bad inputs
+# Each script runs unchanged from a folder of its own, whose build/ holds the bad
+# database in the place of revision A's, and must stop with the message of the
+# structure that it misses. The bad lane lacks leaf 3's refill comparator and the
+# bad top the gate before ahb_hreadyout, and the voxel partition stands in for a
+# level of the wrong kind. The lane itself cannot stand in for the top, because
+# the top's session has no view of the SRAMs and stops at the constraints first.
+ECO_FAULT ?= $(BUILD)/revb/faults/eco
+ECO_FAULT_INPUTS := build/lane/final.odb build/lane/final.v build/lane/views/gemlik_lane.lef build/voxel/final.odb \
+	build/voxel/final.v build/voxel/views/gemlik_voxel_ss.lib build/top/final.odb build/top/final.v
+
+# Write a copy of a database without the cells of a master on a register's pin
+# $(1) database, $(2) register, $(3) pin, $(4) master, $(5) copy
+define eco_fault_database
+	@echo "eco fault: $(5), $(1) without its $(4) on $(2)/$(3)"
+	FAULT_DB=$(1) FAULT_REGISTER='$(2)' FAULT_PIN=$(3) FAULT_MASTER='$(4)' FAULT_OUT=$(5) \
+	  $(PNR_RUN) flow/handoff/remove_cells.tcl
+endef
+
+# Run a change script on a database and pass only when it stops with its message
+# $(1) case, $(2) level of the script, $(3) database, $(4) netlist, $(5) SDC, $(6) message
+define eco_fault_case
+	@echo "eco fault: $(1)"
+	rm -rf $(ECO_FAULT)/$(1)
+	mkdir -p $(ECO_FAULT)/$(1)/build/$(2) $(ECO_FAULT)/$(1)/build/lane $(ECO_FAULT)/$(1)/build/voxel
+	ln -s $(CURDIR)/flow $(ECO_FAULT)/$(1)/flow
+	ln -s $(CURDIR)/build/lane/views $(ECO_FAULT)/$(1)/build/lane/views
+	ln -s $(CURDIR)/build/voxel/views $(ECO_FAULT)/$(1)/build/voxel/views
+	ln -s $(abspath $(3)) $(ECO_FAULT)/$(1)/build/$(2)/final.odb
+	! (cd $(ECO_FAULT)/$(1) && ECO_DIR=out LANE_VIEWS=build/lane/views \
+	  $(if $(filter lane,$(2)),LANE,TOP)_NETLIST=$(abspath $(4)) $(if $(filter lane,$(2)),LANE,TOP)_SDC=$(abspath $(5)) \
+	  $(PNR_RUN) flow/eco/$(2)_revb.tcl) > $(ECO_FAULT)/$(1).log 2>&1
+	grep -E '$(6)' $(ECO_FAULT)/$(1).log
+	test ! -e $(ECO_FAULT)/$(1)/out/final.odb
+endef
+
+.PHONY: eco-fault
+eco-fault:
+	@for input in $(ECO_FAULT_INPUTS); do \
+	  test -f $$input || { echo "eco fault: $$input is missing, revision A is not built"; exit 1; }; done
+	@mkdir -p $(ECO_FAULT)
+	$(call eco_fault_database,build/lane/final.odb,g_leaf[3].u_leaf.occupancy[6],QN,OA331*,$(ECO_FAULT)/lane_no_comparator.odb)
+	$(call eco_fault_case,lane_no_comparator,lane,$(ECO_FAULT)/lane_no_comparator.odb,build/lane/final.v,\
+	  constraints/gemlik_lane_func.sdc,eco: leaf 3 has no OA331 over occupancy\[7:5\])
+	$(call eco_fault_case,lane_on_voxel,lane,build/voxel/final.odb,build/voxel/final.v,\
+	  constraints/gemlik_voxel_func.sdc,eco: register g_leaf\[0\]\.u_leaf\.occupancy\[0\] not found)
+	$(call eco_fault_database,build/top/final.odb,u_ahb_regs.ahb_hreadyout,D,NAND2*,$(ECO_FAULT)/top_no_ready_gate.odb)
+	$(call eco_fault_case,top_no_ready_gate,top,$(ECO_FAULT)/top_no_ready_gate.odb,build/top/final.v,\
+	  constraints/gemlik_vms_func.sdc,eco: u_ahb_regs\.ahb_hreadyout\S*/D is not driven by NAND2)
+	$(call eco_fault_case,top_on_voxel,top,build/voxel/final.odb,build/voxel/final.v,\
+	  constraints/gemlik_voxel_func.sdc,eco: register u_ahb_regs\.ahb_hresp not found)
+	@echo "eco fault: each change script stopped on its bad inputs"
