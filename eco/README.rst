@@ -36,9 +36,11 @@ Each patch applies with ``patch -p1`` to a copy of the repository.
    * - ``revb_bench.patch``
      - ``tb/gemlik_tb_ahb_manager.sv``, ``tb/gemlik_vms_tb.sv``
      - The manager fails on an OKAY to a write of a read-only or unmapped
-       address. The ``ahb`` run writes ten such addresses, among them
-       unmapped aliases of writable words, and expects ERROR with one wait
-       state from each. It then reads all 16 words back unchanged.
+       address. The ``ahb`` run first sets an interrupt-pending bit and a
+       point count, then writes all ones to every read-only or unmapped word,
+       1,011 in all (ID, STATUS, PARAM and each word from 0x040 on), and
+       expects ERROR with one wait state from each. It then reads all 16 words
+       back unchanged.
 
 Layout change
 -------------

@@ -174,3 +174,14 @@ Areas are standard-cell area in um2 without the SRAMs.
      - 0
      - 7,315
      - 2,322
+   * - :doc:`r06_throughput`
+     - after b9af01d
+     - top
+     - bench merge rate, revisions A and B
+     -
+     -
+     -
+     -
+     -
+     -
+     -

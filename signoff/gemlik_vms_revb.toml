@@ -84,3 +84,13 @@ scheme = "qualified"
 from = ["u_sequencer.frame_code"]
 to = ["u_cdc.frame_code"]
 reason = "the result code is set before the busy flag falls and held after it, and hclk captures it on the synchronized falling edge of busy"
+
+# Workload: the thresholds differ only at 65 to 96 held entries, and the workload's refill waits come at 10 or fewer
+[[goal]]
+figure = "bench_merge_entries_per_kcycle"
+min = 951
+
+# Morton run, the slowest to print the rate: 32 more entries per waiting leaf save about 38 waits of 115 cycles, so about 646
+[[goal]]
+figure = "bench_min_merge_entries_per_kcycle"
+min = 640

@@ -675,9 +675,17 @@ module gemlik_vms_tb;
     end
   endtask
 
-  task automatic print_figures();
+  task automatic print_figures(input string name);
     longint entries;
     longint cycles;
+
+    // list the span of each merge pass
+    for (int pass = 1; pass < case_passes; pass++) begin
+      $display("bench: %s merge pass %0d wrote %0d entries from cycle %0d to %0d", name, pass,
+               u_traffic.write_entries[pass], u_traffic.write_first[pass], u_traffic.write_last[pass]);
+    end
+    $display("bench: %s last pass sent voxels of %0d points from cycle %0d to %0d", name,
+             u_sink.count_sum, u_sink.first_cycle, u_sink.last_cycle);
 
     // Merge entries: strobed entries written by each merge pass that writes back, plus the
     // point counts of the last pass's voxels, over the sum of each pass's first-to-last span.
@@ -703,7 +711,7 @@ module gemlik_vms_tb;
     idle_span(1000);
     run_clean(name);
     $display("SPAN busy %0.1f %0.1f ns", busy_started / 1ns, irq_seen_at / 1ns);
-    print_figures();
+    print_figures(name);
     if (u_traffic.pass0_rate() < longint'(PASS0_GOAL)) begin
       fail($sformatf("%s: pass 0 took %0d point beats per 1000 cycles, the goal is %0d", name,
                      u_traffic.pass0_rate(), PASS0_GOAL));
