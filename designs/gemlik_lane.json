@@ -25,48 +25,29 @@
     "sync": true
   },
   "bench": {
-    "top": "gemlik_vms_tb",
+    "top": "gemlik_lane_tb",
     "files": [
-      "rtl/voxel_skid.sv",
-      "rtl/voxel_root_merge.sv",
-      "rtl/voxel_accumulate.sv",
-      "rtl/voxel_divider.sv",
-      "rtl/voxel_refill.sv",
-      "rtl/voxel_writeback.sv",
-      "rtl/gemlik_voxel.sv",
-      "rtl/top_sync.sv",
-      "rtl/top_reset_sync.sv",
-      "rtl/top_ahb_regs.sv",
-      "rtl/top_cdc.sv",
-      "rtl/top_sequencer.sv",
-      "rtl/top_mem_slice.sv",
-      "rtl/top_vox_slice.sv",
-      "rtl/gemlik_vms.sv",
-      "tb/gemlik_tb_memory.sv",
-      "tb/gemlik_tb_traffic.sv",
-      "tb/gemlik_tb_voxel_sink.sv",
-      "tb/gemlik_tb_ahb_manager.sv",
-      "tb/gemlik_vms_tb.sv"
+      "tb/gemlik_lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=morton",
-      "+test=counts",
-      "+test=slverr +inject_resp=slverr",
-      "+test=decerr +inject_resp=decerr",
-      "+test=core_reset",
-      "+test=hclk_reset",
-      "+test=stalls +mem_reorder=2 +arready_pct=60 +awready_pct=50 +wready_pct=70 +arready_hold=40 +arready_every=700 +vox_pct=60 +vox_hold=300 +vox_every=2500",
-      "+test=ahb",
-      "+test=boundary +mem_reorder=1"
+      "+test=reset",
+      "+test=cut +seed=9",
+      "+test=pass0 +seed=1",
+      "+test=pass0 +seed=2",
+      "+test=pass0 +seed=3",
+      "+test=pass1 +seed=4",
+      "+test=pass1 +seed=5",
+      "+test=pass2 +seed=6",
+      "+test=tie +seed=7",
+      "+test=long +seed=8"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/gemlik_model.py",

@@ -25,48 +25,29 @@
     "sync": true
   },
   "bench": {
-    "top": "gemlik_vms_tb",
+    "top": "gemlik_lane_tb",
     "files": [
-      "build/revb/src/rtl/voxel_skid.sv",
-      "build/revb/src/rtl/voxel_root_merge.sv",
-      "build/revb/src/rtl/voxel_accumulate.sv",
-      "build/revb/src/rtl/voxel_divider.sv",
-      "build/revb/src/rtl/voxel_refill.sv",
-      "build/revb/src/rtl/voxel_writeback.sv",
-      "build/revb/src/rtl/gemlik_voxel.sv",
-      "build/revb/src/rtl/top_sync.sv",
-      "build/revb/src/rtl/top_reset_sync.sv",
-      "build/revb/src/rtl/top_ahb_regs.sv",
-      "build/revb/src/rtl/top_cdc.sv",
-      "build/revb/src/rtl/top_sequencer.sv",
-      "build/revb/src/rtl/top_mem_slice.sv",
-      "build/revb/src/rtl/top_vox_slice.sv",
-      "build/revb/src/rtl/gemlik_vms.sv",
-      "build/revb/src/tb/gemlik_tb_memory.sv",
-      "build/revb/src/tb/gemlik_tb_traffic.sv",
-      "build/revb/src/tb/gemlik_tb_voxel_sink.sv",
-      "build/revb/src/tb/gemlik_tb_ahb_manager.sv",
-      "build/revb/src/tb/gemlik_vms_tb.sv"
+      "tb/gemlik_lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=morton",
-      "+test=counts",
-      "+test=slverr +inject_resp=slverr",
-      "+test=decerr +inject_resp=decerr",
-      "+test=core_reset",
-      "+test=hclk_reset",
-      "+test=stalls +mem_reorder=2 +arready_pct=60 +awready_pct=50 +wready_pct=70 +arready_hold=40 +arready_every=700 +vox_pct=60 +vox_hold=300 +vox_every=2500",
-      "+test=ahb",
-      "+test=boundary +mem_reorder=1"
+      "+test=reset",
+      "+test=cut +seed=9",
+      "+test=pass0 +seed=1",
+      "+test=pass0 +seed=2",
+      "+test=pass0 +seed=3",
+      "+test=pass1 +seed=4",
+      "+test=pass1 +seed=5",
+      "+test=pass2 +seed=6",
+      "+test=tie +seed=7",
+      "+test=long +seed=8"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "build/revb/src/model/gemlik_model.py",

@@ -57,13 +57,14 @@
       "+test=workload",
       "+test=morton",
       "+test=counts",
-      "+test=slverr +inject_resp=slverr",
-      "+test=decerr +inject_resp=decerr",
+      "+test=slverr +inject_resp=slverr +wready_pct=40",
+      "+test=decerr +inject_resp=decerr +wready_pct=40 +mem_reorder=2",
       "+test=core_reset",
       "+test=hclk_reset",
       "+test=stalls +mem_reorder=2 +arready_pct=60 +awready_pct=50 +wready_pct=70 +arready_hold=40 +arready_every=700 +vox_pct=60 +vox_hold=300 +vox_every=2500",
       "+test=ahb",
-      "+test=boundary +mem_reorder=1"
+      "+test=boundary +mem_reorder=1",
+      "+test=wide +mem_reorder=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_voxel"

@@ -4,15 +4,16 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
 # Function checks on the RTL
-# The bench runs once, at the top, with its mutants and coverage; the partitions
-# are tested where they stand.
+# The top's bench runs with its mutants and coverage, and so does the lane's own
+# bench; the voxel partition is tested where it stands.
 .PHONY: ci-function ci-design ci-early ci-flow ci-equiv test
 ci-function:
 	$(SIGNOFF) run signoff/gemlik_vms.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/function
+	$(SIGNOFF) run signoff/gemlik_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(CI_OUT)/function_lane
 
 ci-design:
-	$(SIGNOFF) run signoff/gemlik_lane.toml --only lock,design --out $(CI_OUT)/design_lane
 	$(SIGNOFF) run signoff/gemlik_voxel.toml --only lock,design --out $(CI_OUT)/design_voxel
 
 # Flow of the lane partition through placement, with the placed check

@@ -33,10 +33,3 @@ input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
-
-# The lane's own testbench drives its ports as the voxel partition and the
-# sequencer do, and checks every output in every cycle.
-[[extra_bench]]
-top = "gemlik_lane_tb"
-files = ["tb/gemlik_lane_tb.sv"]
-plusargs = ["+test=reset", "+test=pass0 +seed=1", "+test=pass0 +seed=2", "+test=pass0 +seed=3", "+test=pass1 +seed=4", "+test=pass1 +seed=5", "+test=pass2 +seed=6", "+test=tie +seed=7", "+test=long +seed=8"]

@@ -10,6 +10,9 @@ module gemlik_lane_tb;
   localparam int IDLE_RISE_CYCLES = 4;
   localparam int CREDIT_PIPE = 16;
 
+  // clock stopped before the workload frame, as while the top is programmed
+  localparam int WORKLOAD_IDLE = 1070;
+
   typedef enum int {
     MODE_NONE,
     MODE_FORM,
@@ -21,7 +24,9 @@ module gemlik_lane_tb;
     SHAPE_MIXED,
     SHAPE_SHORT,
     SHAPE_TIE,
-    SHAPE_LONG
+    SHAPE_LONG,
+    SHAPE_DEEP,
+    SHAPE_HOLLOW
   } shape_t;
 
   // lane ports
@@ -218,6 +223,7 @@ module gemlik_lane_tb;
   logic [63:0] point_words[$];
   logic [63:0] expected[$];
   logic [63:0] store[$];
+  logic [63:0] frame_entries[$];
   int          run_start [MAX_GROUPS][LEAVES];
   int          run_size [MAX_GROUPS][LEAVES];
   int          group_size [MAX_GROUPS];
@@ -231,6 +237,15 @@ module gemlik_lane_tb;
   int    pop_percent = 100;
   int    hold_percent = 0;
   int    credit_delay = 2;
+  int    pop_limit = 4;
+  int    pop_batch = 0;
+  bit    return_all = 1'b0;
+  bit    in_order = 1'b0;
+  bit    hold_idle = 1'b0;
+  int    run_spacing = 1;
+  int    fetch_latency = 0;
+  int    refill_latency = 0;
+  int    refill_gap = 0;
   bit    expect_no_stall = 1'b0;
   bit    tie_check = 1'b0;
 
@@ -262,6 +277,7 @@ module gemlik_lane_tb;
   int    request_wait [LEAVES];
   int    response_left [LEAVES];
   int    response_group [LEAVES];
+  int    request_order[$];
 
   // bench state kept by the driver
   int    fed = 0;
@@ -271,6 +287,9 @@ module gemlik_lane_tb;
   int    groups_started = 0;
   int    start_leaf = 0;
   int    fetch_group = 0;
+  int    run_wait = 0;
+  int    fetch_wait = 0;
+  int    refill_pause = 0;
   int    runs_sent [LEAVES];
   int    delivered [MAX_GROUPS][LEAVES];
   int    group_delivered [MAX_GROUPS];
@@ -491,8 +510,9 @@ module gemlik_lane_tb;
       response_left[req_leaf] = min_int(REFILL_BURST,
                                         run_size[response_group[req_leaf]][req_leaf]
                                         - delivered[response_group[req_leaf]][req_leaf]);
-      request_wait[req_leaf] = random_range(2, REFILL_LATENCY);
+      request_wait[req_leaf] = (refill_latency > 0) ? refill_latency : random_range(2, REFILL_LATENCY);
       request_open[req_leaf] = 1'b1;
+      request_order.push_back(int'(req_leaf));
       requests_seen++;
       if (req_leaf != 3'd0) begin
         other_requests++;
@@ -509,13 +529,16 @@ module gemlik_lane_tb;
     int leaf;
     int group;
 
+    // drive idle inputs at random, or hold them as the voxel partition does
     in_valid <= 1'b0;
     in_last <= 1'b0;
-    in_leaf <= 3'(random_below(LEAVES));
-    in_data <= random_word();
     run_valid <= 1'b0;
-    run_leaf <= 3'(random_below(LEAVES));
-    run_length <= 24'(random_below(1 << 24));
+    if (!hold_idle) begin
+      in_leaf <= 3'(random_below(LEAVES));
+      in_data <= random_word();
+      run_leaf <= 3'(random_below(LEAVES));
+      run_length <= 24'(random_below(1 << 24));
+    end
 
     // return credits of popped tokens
     out_credit <= 3'd0;
@@ -531,11 +554,16 @@ module gemlik_lane_tb;
       end else if (random_below(1000) < hold_percent) begin
         hold_left = random_range(20, 80);
       end else if (random_below(100) < pop_percent) begin
-        popped = min_int(fifo_count, random_range(pop_percent == 100 ? 4 : 1, 4));
+        if (pop_batch == 0) begin
+          popped = min_int(fifo_count, random_range(pop_percent == 100 ? pop_limit : 1, pop_limit));
+        end else if (fifo_count >= pop_batch || pass_done) begin
+          // pop whole beats, as the pass 0 packer does
+          popped = min_int(fifo_count, pop_batch);
+        end
       end
       fifo_count -= popped;
       credit_pipe[credit_delay - 1] += popped;
-      given = min_int(credits_owed, (pop_percent == 100) ? 4 : random_range(0, 4));
+      given = min_int(credits_owed, (pop_percent == 100 || return_all) ? 4 : random_range(0, 4));
       credits_owed -= given;
       outstanding -= given;
       out_credit <= 3'(given);
@@ -556,11 +584,17 @@ module gemlik_lane_tb;
         MODE_QUAD, MODE_REFILL: begin
           // start a group once the one before is fetched and the one before
           // that has left the lane
-          if (groups_started < group_count
-              && (groups_started == 0
-                  || (group_delivered[groups_started - 1] == group_size[groups_started - 1]
-                      && marks_out >= groups_started - 1))) begin
-            leaf = (start_leaf + groups_started) % LEAVES;
+          if (run_wait > 0) begin
+            run_wait--;
+          end else if (groups_started < group_count
+                       && (groups_started == 0
+                           || (group_delivered[groups_started - 1] == group_size[groups_started - 1]
+                               && marks_out >= groups_started - 1))) begin
+            leaf = in_order ? start_leaf : (start_leaf + groups_started) % LEAVES;
+            if (start_leaf == 0) begin
+              fetch_wait = fetch_latency;
+            end
+            run_wait = run_spacing - 1;
             run_valid <= 1'b1;
             run_leaf <= 3'(leaf);
             run_length <= 24'(run_size[groups_started][leaf]);
@@ -574,34 +608,51 @@ module gemlik_lane_tb;
 
           // pick a leaf with an entry to send
           choice_count = 0;
+          if (fetch_wait > 0) begin
+            fetch_wait--;
+          end
+          if (refill_pause > 0) begin
+            refill_pause--;
+          end
           for (int i = 0; i < LEAVES; i++) begin
             if (mode == MODE_QUAD) begin
-              if (fetch_group < groups_started && delivered[fetch_group][i] < run_size[fetch_group][i]) begin
+              if (fetch_group < groups_started && delivered[fetch_group][i] < run_size[fetch_group][i]
+                  && fetch_wait == 0) begin
                 choices[choice_count] = i;
                 choice_count++;
               end
             end else begin
               if (request_open[i] && request_wait[i] > 0) begin
                 request_wait[i]--;
-              end else if (request_open[i] && response_left[i] > 0) begin
+              end else if (request_open[i] && response_left[i] > 0
+                           && (!in_order || (i == request_order[0] && refill_pause == 0))) begin
                 choices[choice_count] = i;
                 choice_count++;
               end
             end
           end
           if (choice_count > 0 && random_below(100) >= gap_percent) begin
-            leaf = choices[random_below(choice_count)];
+            leaf = in_order ? choices[0] : choices[random_below(choice_count)];
             group = (mode == MODE_QUAD) ? fetch_group : response_group[leaf];
             in_valid <= 1'b1;
             in_leaf <= 3'(leaf);
             in_data <= store[run_start[group][leaf] + delivered[group][leaf]];
             delivered[group][leaf]++;
             group_delivered[group]++;
-            if (mode == MODE_REFILL) begin
+            if (mode == MODE_QUAD) begin
+              in_last <= delivered[group][leaf] == run_size[group][leaf];
+            end else begin
               response_left[leaf]--;
               in_last <= response_left[leaf] == 0;
               if (response_left[leaf] == 0) begin
                 request_open[leaf] = 1'b0;
+                for (int i = 0; i < request_order.size(); i++) begin
+                  if (request_order[i] == leaf) begin
+                    request_order.delete(i);
+                    break;
+                  end
+                end
+                refill_pause = refill_gap;
               end
             end
           end
@@ -644,6 +695,10 @@ module gemlik_lane_tb;
     groups_started = 0;
     start_leaf = 0;
     fetch_group = 0;
+    run_wait = 0;
+    fetch_wait = 0;
+    refill_pause = 0;
+    request_order.delete();
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
       request_open[leaf] = 1'b0;
       response_left[leaf] = 0;
@@ -693,9 +748,12 @@ module gemlik_lane_tb;
     wait_cycles(random_range(4, 20));
   endtask
 
-  task automatic start_pass(input logic [1:0] kind, input string name);
+  // Give settle and lead to fix the cycles before pass_start and before the
+  // first input, else both are random.
+  task automatic start_pass(input logic [1:0] kind, input string name, input int settle = -1,
+                            input int lead = -1);
     clk_en <= 1'b1;
-    wait_cycles(random_range(2, 5));
+    wait_cycles((settle < 0) ? random_range(2, 5) : settle);
     $display("lanetb: %s starts at cycle %0d", name, cycle);
     clear_counts();
     pass_kind <= kind;
@@ -707,11 +765,11 @@ module gemlik_lane_tb;
     endcase
     @(posedge clk_core);
     pass_start <= 1'b0;
-    wait_cycles(random_range(0, 5));
+    wait_cycles((lead < 0) ? random_range(0, 5) : lead);
     feeding <= 1'b1;
   endtask
 
-  task automatic finish_pass(input string name);
+  task automatic finish_pass(input string name, input int after = -1);
     while (!pass_done) begin
       @(posedge clk_core);
     end
@@ -719,7 +777,15 @@ module gemlik_lane_tb;
     $display("lanetb: %s done at cycle %0d, %0d entries, %0d marks, %0d stall cycles, %0d requests",
              name, cycle, entries_out, marks_out, stall_cycles, requests_seen);
     feeding <= 1'b0;
-    wait_cycles(random_range(2, 10));
+    wait_cycles((after < 0) ? random_range(2, 10) : after);
+  endtask
+
+  // Stop the driver, so that the next pass start cuts the pass without a reset.
+  task automatic cut_pass(input string name);
+    $display("lanetb: %s cut at cycle %0d, %0d entries and %0d marks out, %0d tokens held, %0d requests",
+             name, cycle, entries_out, marks_out, outstanding, requests_seen);
+    feeding <= 1'b0;
+    wait_cycles(2);
   endtask
 
   // point sets
@@ -739,7 +805,8 @@ module gemlik_lane_tb;
   endfunction
 
   // Repeat earlier points now and then, so that runs hold equal codes.
-  task automatic make_points(input int points, input int lane);
+  // Give count to make only the first points of a large frame.
+  task automatic make_points(input int points, input int lane, input int count = -1);
     logic [63:0] point;
     plan_frame(points, lane);
     cfg_points <= 24'(lane_points);
@@ -747,7 +814,7 @@ module gemlik_lane_tb;
     @(posedge clk_core);
     point_words.delete();
     expected.delete();
-    for (int i = 0; i < lane_points; i++) begin
+    for (int i = 0; i < ((count < 0) ? lane_points : min_int(count, lane_points)); i++) begin
       if (i > 0 && random_below(8) == 0) begin
         point = point_words[random_below(i)];
         point[63:48] = 16'(random_below(65536));
@@ -770,6 +837,86 @@ module gemlik_lane_tb;
     end while (((points + 3 - lane) / 4) % RUN_DEPTH == 0);
     return points;
   endfunction
+
+  // Read the configuration and points of a case that the model wrote for the
+  // top's testbench, and keep every fourth point from the lane's index.
+  task automatic load_case(input string path, input int lane);
+    int handle;
+    string line;
+    string keyword;
+    int points;
+    int depth;
+    int case_quads;
+    int case_passes;
+    int case_fanin;
+    logic [15:0] origin [3];
+    logic [15:0] scale;
+    logic [63:0] word;
+    logic [63:0] words[$];
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    points = -1;
+    depth = -1;
+    keyword = "";
+    while (keyword != "points") begin
+      if ($fgets(line, handle) <= 0) begin
+        fail($sformatf("%s ends before its points", path));
+        $fclose(handle);
+        return;
+      end
+      keyword = "";
+      void'($sscanf(line, "%s", keyword));
+      if (keyword == "config") begin
+        void'($sscanf(line, "config %d %h %h %h %h", points, origin[0], origin[1], origin[2], scale));
+      end else if (keyword == "plan") begin
+        void'($sscanf(line, "plan %d %d %d %d", depth, case_quads, case_passes, case_fanin));
+      end
+    end
+    repeat (points) begin
+      if ($fgets(line, handle) <= 0 || $sscanf(line, "%h", word) != 1) begin
+        fail($sformatf("%s holds fewer than %0d points", path, points));
+        break;
+      end
+      words.push_back(word);
+    end
+    $fclose(handle);
+
+    // check the plan against the bench's own
+    if (depth != RUN_DEPTH) begin
+      fail($sformatf("%s was made for run depth %0d, the design has %0d", path, depth, RUN_DEPTH));
+      return;
+    end
+    plan_frame(points, lane);
+    if (case_quads != quads || case_passes != merge_passes || case_fanin != fanin) begin
+      fail($sformatf("%s plans %0d quads, %0d merge passes of fan-in %0d, the bench %0d, %0d and %0d",
+                     path, case_quads, case_passes, case_fanin, quads, merge_passes, fanin));
+      return;
+    end
+
+    cfg_origin_x <= origin[0];
+    cfg_origin_y <= origin[1];
+    cfg_origin_z <= origin[2];
+    cfg_scale <= scale;
+    cfg_points <= 24'(lane_points);
+    cfg_runs <= 20'(quads);
+    @(posedge clk_core);
+    point_words.delete();
+    expected.delete();
+    frame_entries.delete();
+    foreach (words[i]) begin
+      frame_entries.push_back(entry_of(words[i]));
+      if (i % 4 == lane) begin
+        point_words.push_back(words[i]);
+        expected.push_back(entry_of(words[i]));
+      end
+    end
+    $display("lanetb: %s, frame of %0d points, lane %0d with %0d points in %0d runs, fan-in %0d, %0d merge passes",
+             path, frame_points, lane_index, lane_points, quads, fanin, merge_passes);
+  endtask
 
   task automatic add_run(input int group, input int leaf, ref logic [63:0] run_entries[$]);
     run_entries.sort();
@@ -811,7 +958,8 @@ module gemlik_lane_tb;
   // shape leaves leaf 0 empty, so that every request names another leaf. The
   // tie shape gives every leaf the same count of one code per group and tags
   // each entry with its leaf in reflectance bits 15:13. The long shape takes
-  // the leaf run counters past 2^14.
+  // the leaf run counters past 2^14. The deep shape gives every leaf a run
+  // longer than its ring, and the hollow shape leaves leaf 1 empty.
   task automatic make_refill_groups(input int groups, input shape_t shape);
     int size;
     int choice;
@@ -828,6 +976,8 @@ module gemlik_lane_tb;
         case (shape)
           SHAPE_SHORT: size = (leaf == 0) ? 0 : random_range(40, 120);
           SHAPE_LONG: size = random_range(16_400, 16_600);
+          SHAPE_DEEP: size = random_range(150, 250);
+          SHAPE_HOLLOW: size = (leaf == 1) ? 0 : random_range(20, 70);
           SHAPE_TIE: begin
           end
           default: begin
@@ -848,6 +998,37 @@ module gemlik_lane_tb;
             run_entries.push_back({base, 3'(leaf), 13'(i)});
           end else begin
             run_entries.push_back({base + 48'(random_below(600)), 16'(random_below(65536))});
+          end
+        end
+        add_run(group, leaf, run_entries);
+      end
+    end
+    $display("lanetb: refill merge of %0d groups, %0d entries", group_count, store.size());
+  endtask
+
+  // Refill merge groups of the last pass of a frame with two merge passes.
+  // Leaf l of the lane holds run 4 l + lane of its group, which pass 1 wrote
+  // as the sorted entries of one stride of the frame's points.
+  task automatic make_frame_groups();
+    int stride;
+    int run;
+    logic [63:0] run_entries[$];
+    store.delete();
+    stride = RUN_DEPTH * fanin;
+    group_count = (frame_points + stride * fanin - 1) / (stride * fanin);
+    if (merge_passes != 2 || group_count > MAX_GROUPS) begin
+      fail($sformatf("the frame's last pass is not the refill merge of pass 2 (%0d merge passes, %0d groups)",
+                     merge_passes, group_count));
+      return;
+    end
+    for (int group = 0; group < group_count; group++) begin
+      group_size[group] = 0;
+      for (int leaf = 0; leaf < LEAVES; leaf++) begin
+        run = group * fanin + 4 * leaf + lane_index;
+        run_entries.delete();
+        if (4 * leaf < fanin) begin
+          for (int point = run * stride; point < (run + 1) * stride && point < frame_points; point++) begin
+            run_entries.push_back(frame_entries[point]);
           end
         end
         add_run(group, leaf, run_entries);
@@ -961,6 +1142,85 @@ module gemlik_lane_tb;
     finish_pass("refill merge");
   endtask
 
+  // Cut a large frame with a reset, then a refill merge with the next pass
+  // start. The frame's lane count has bit 19 set. The merge is cut with the
+  // tree full and leaf 1 still fetching, so that the next merge, in which
+  // leaf 1 is empty, shows whatever the pass start left behind.
+  task automatic test_cut();
+    int lane;
+
+    // pass 0 of 2^19 + 5 points in the lane, reset after its first runs
+    lane = random_below(4);
+    set_traffic(5, STALL_SLACK, 80, 0, 2);
+    make_config();
+    make_points(4 * ((1 << 19) + 5) - 3 + lane, lane, 120);
+    start_pass(PASS_FORM, "pass 0");
+    while (entries_out < 12 * RUN_DEPTH) begin
+      @(posedge clk_core);
+    end
+    apply_reset(8, 20);
+
+    // refill merge held until every node is full
+    set_traffic(10, STALL_SLACK, 60, 0, 3);
+    make_refill_groups(2, SHAPE_DEEP);
+    start_pass(PASS_MERGE, "refill merge");
+    while (entries_out < 60) begin
+      @(posedge clk_core);
+    end
+    pop_percent <= 0;
+    while (outstanding < LANE_FIFO_DEPTH) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(40);
+    cut_pass("refill merge");
+
+    // Return no credit before the next pass starts, so that every token
+    // after its start belongs to it.
+    make_refill_groups(6, SHAPE_HOLLOW);
+    start_pass(PASS_MERGE, "refill merge");
+    set_traffic(10, STALL_SLACK, 60, 5, 3);
+    finish_pass("refill merge");
+  endtask
+
+  // The workload run gives lane 0 what the top's workload run gives u_lane0:
+  // the same frame and passes, with the voxel partition's read latency, credit
+  // returns and stopped clock, so its power stands for one lane's share.
+  // The waits and latencies below are those that u_lane0 sees there.
+  task automatic test_workload();
+    load_case("tests/cases/workload.txt", 0);
+    hold_idle <= 1'b1;
+    wait_cycles(WORKLOAD_IDLE);
+
+    // pass 0 at one point a cycle, credits back a beat at a time
+    set_traffic(0, STALL_SLACK, 100, 0, 3);
+    pop_batch <= 4;
+    return_all <= 1'b1;
+    expect_no_stall <= 1'b1;
+    start_pass(PASS_FORM, "pass 0", 41, 108);
+    finish_pass("pass 0", 33);
+    pop_batch <= 0;
+    expect_no_stall <= 1'b0;
+
+    // pass 1, one group read at a time, leaf by leaf
+    make_quad_groups();
+    set_traffic(0, STALL_SLACK, 25, 0, 4);
+    pop_limit <= 1;
+    in_order <= 1'b1;
+    run_spacing <= 4;
+    fetch_latency <= 111;
+    start_pass(PASS_QUAD, "pass 1", 0, 2);
+    finish_pass("pass 1", 84);
+
+    // refill merge, one response at a time in request order
+    make_frame_groups();
+    set_traffic(0, STALL_SLACK, 25, 0, 4);
+    refill_latency <= 113;
+    refill_gap <= 5;
+    start_pass(PASS_MERGE, "refill merge", 0, 2);
+    finish_pass("refill merge", 55);
+    apply_reset(8, 1032);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "reset";
@@ -980,6 +1240,8 @@ module gemlik_lane_tb;
       "pass2": test_pass2();
       "tie": test_tie();
       "long": test_long();
+      "workload": test_workload();
+      "cut": test_cut();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("BENCH PASS");
