@@ -94,3 +94,9 @@ min = 951
 [[goal]]
 figure = "bench_min_merge_entries_per_kcycle"
 min = 640
+
+# The ahb run must fail when a read-only or unmapped write gets OKAY.
+[[fault]]
+name = "revb_ahb_okay"
+patch = "tests/faults/revb_ahb_okay.patch"
+fails = "bench"
