@@ -39,7 +39,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
 
-# The feed points stand where the chip's M8 straps, 43.2 um apart for each rail,
+# The feed points stand where the chip's M8 straps, 10.8 um apart for each rail,
 # cross the top's M7 straps. They follow the routed layout.
 [[rebuilt]]
 committed = "signoff/gemlik_vms_sources.toml"
