@@ -11,104 +11,316 @@ AHB-Lite and is told of the frame end by ``irq``.
 You receive it as one hard block in ASAP7. It holds four lane partitions
 (``gemlik_lane``) and the voxel partition (``gemlik_voxel``) as hardened
 macros, and the top's own logic between them. It is timed for 1.0 GHz on
-``clk_core`` and 400 MHz on ``hclk`` at the slow corner (SS, 0.63 V, 100 C).
-Its outline is 419.20 x 198.18 um, it routes on M1 to M7, and its supply pins
-are vertical M7 straps of 0.576 um, with a VDD and a VSS strap every 2.88 um. The memory port is on the
-south edge, the voxel stream on the east edge, AHB-Lite and ``irq`` on the
-west edge, and the clocks, the core reset and the scan pins on the north edge.
+``clk_core`` and 400 MHz on ``hclk`` at the slow corner. Its outline is
+419.20 x 198.18 um and it routes on M1 to M7. The memory port is on the south
+edge, the voxel stream on the east edge, AHB-Lite and ``irq`` on the west
+edge, and the clocks, the core reset and the scan pins on the north edge.
 
 The ports, registers and transfer rules are specified in :doc:`interface`. The
-sizes, floorplan and port budgets are derived in :doc:`plan`, in its sections
-Partition outlines, Floorplan and Port budgets.
+sizes, floorplan and port budgets are derived in :doc:`plan`.
 
 Hand-off views
 --------------
 
-Make writes every layout view into the build folder of its level, and the SDCs
-are the project's own files. The top's views are those you integrate. The
-partition views are listed because the top's GDS and timing rest on them.
+``make handoff`` collects the views of both revisions into
+``build/handoff/<revision>/<level>/``, where the revision is ``reva`` or
+``revb`` and the level is ``top``, ``lane`` or ``voxel``. The top's views are
+those you integrate. The partitions' views come with them for flat timing and
+for checks inside the partitions. Every level has the same set of files:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Make target
+     - Contents
    * - GDS
-     - ``build/top/final.gds``, with the partitions and the kit cells merged
-     - ``gds-top``
+     - ``<design>.gds``
+     - the routed layout, with the kit cells and, at the top, the partitions
+       merged in
+   * - LEF
+     - ``<design>.lef``
+     - abstract with the pins, and every layer that the level uses blocked
+       over its outline
+   * - Liberty
+     - ``<design>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the whole level in functional mode, one corner a file
    * - Netlist
-     - ``build/top/final.v``
-     - ``route-top``
+     - ``<design>.v``
+     - the routed netlist, the partitions as cells at the top
    * - SPEF
-     - ``build/top/final.spef``
-     - ``route-top``
-   * - SDC, functional mode
-     - ``constraints/gemlik_vms_func.sdc``
-     -
-   * - SDC, scan shift mode
-     - ``constraints/gemlik_vms_shift.sdc``
-     -
-   * - Partition GDS, netlist and SPEF
-     - ``build/lane/final.*``, ``build/voxel/final.*``
-     - ``gds-lane``, ``gds-voxel``
-   * - Partition LEF
-     - ``build/lane/views/gemlik_lane.lef``, ``build/voxel/views/gemlik_voxel.lef``
-     - ``views-lane``, ``views-voxel``
-   * - Partition Liberty and SPEF per corner
-     - ``build/<level>/views/gemlik_<level>_<corner>.lib`` and ``.spef``, for
-       the corners ``ss``, ``tt`` and ``ff``
-     - ``views-lane``, ``views-voxel``
+     - ``<design>.spef``
+     - parasitics of the level's own nets, for every corner
+   * - SDC
+     - ``<design>_func.sdc``, ``<design>_shift.sdc``
+     - the constraints of each mode as read on the routed level
 
-The SRAM (``fakeregfile_128x64``) has no layout in the kit, so it stays an
-empty cell in every GDS. Its timing comes from a typical-only Liberty view,
-and every SRAM figure in the documents is an estimate. The SDCs source the
-sign-off installation's helper (``/opt/signoff/sdc.tcl``) for
-``at_mean_arrival``, so you need that helper, or a definition of your own, to
-read them. The tools behind each step are listed in ``tools/README.rst``.
+The design names are ``gemlik_vms``, ``gemlik_lane`` and ``gemlik_voxel``. The
+corners are those of the kit's Liberty views:
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-The system must provide:
+   * - Corner
+     - Voltage
+     - Temperature
+     - Used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup, the LEF abstract and the reference pins of the SDCs
+   * - TT
+     - 0.70 V
+     - 25 C
+     - power
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+ASAP7 has a single set of extraction rules, so each level has one SPEF, and
+it serves all three corners. The sign-off extracts the same way. Each Liberty
+model is written in a session with its own corner alone loaded, from the
+functional SDC without ``set_driving_cell``, so that no input driver is counted
+into the arcs. The model leaves out path exceptions that name ``-to`` or
+``-through`` points, so on the ``clk_core`` to ``hclk`` crossings and on
+``rst_core_n`` it can be tighter than the SDC. Time those paths flat, with the
+netlists and SPEFs of the top and of each partition instance (``u_lane0`` to
+``u_lane3`` and ``u_voxel``).
+
+The SDCs are the committed constraints read on the routed level at SS with
+propagated clocks. The committed files count each port delay from the mean
+clock arrival at the level's registers, through a procedure of the sign-off
+installation (``/opt/signoff/sdc.tcl``). The written files keep the result as
+a ``-reference_pin`` on the register clock pin nearest that mean, so you can
+read them without it.
+
+``build/handoff/MANIFEST.json`` lists every file with its size, SHA-256 and
+source, the inputs of each level with their SHA-256, and the git commit of the
+tree that ``make handoff`` ran in, with whether it held uncommitted changes.
+Revision B leaves the voxel partition unchanged, so ``revb/voxel`` holds
+revision A's views, and the manifest marks them so.
+
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+The hand-off reads the routed levels and never lays out a level itself. Build
+them first:
+
+.. code-block:: sh
+
+   make gds views-lane views-voxel   # revision A
+   make revb                         # revision B
+   make handoff                      # both, into build/handoff
+
+Give ``HANDOFF_DIR`` to write elsewhere. The run stops with a message when an
+input is missing, when a view is older than its level's database, when the
+top's GDS is older than a partition's GDS, and when a layout was built from a
+partition or a revision A database that has changed since. ``HANDOFF_STALE=note``
+hands such a level off as it is, and the manifest then lists it under
+``stale`` with each fault. ``make handoff-fault`` shows the run stop on a
+missing level, on an old view and on a lost file.
+
+Supply
+------
+
+The block's supply pins are vertical M7 straps, 0.576 um wide, with a VDD and
+a VSS strap every 2.88 um. The grid assumes that the chip runs horizontal M8
+straps across the block and joins each of them, at every crossing, to each M7
+strap of its own rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - M8 strap pitch of each rail
+     - at most 10.8 um
+   * - VDD straps, from the block's south edge
+     - 2.7 um, then every 10.8 um
+   * - VSS straps, from the block's south edge
+     - 8.1 um, then every 10.8 um
+   * - Feed points
+     - every crossing of an M8 strap with an M7 strap of the same rail
+
+The sign-off of the top feeds the block at exactly these crossings, from
+``signoff/gemlik_vms_sources.toml``, which ``make power-sources`` writes from
+the routed top. Wider M8 spacing gives more drop than the sign-off assumes.
+
+The specification allows a static IR drop of 2.5% per rail. It is shared as
+1.5% in the top's grid and 1.0% inside each partition, because the drops add.
+The drop of your grid down to M8 is not part of it. The SRAMs are counted at
+the power of their Liberty view. The drop of each level is the ``ir`` check of
+its sign-off report (``build/signoff/<design>/report.json``), and
+``make check-ir`` adds each partition's drop to the top's.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Uncertainty, setup and hold
+   * - ``clk_core``
+     - 1.0 GHz
+     - 100 MHz
+     - 30 ps, 8 ps
+   * - ``hclk``
+     - 400 MHz, with no phase relation to ``clk_core``
+     - 100 MHz
+     - 75 ps, 8 ps
+
+Every port budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. An input delay of 550 ps therefore means
+that your side must present the input 550 ps after the clock edge reaches the
+block's registers on average, and an output delay means that your side needs
+that much of the period after the block's edge. Balance your clock tree to the
+block's insertion delay, which is the network latency in the SS session log of
+the hand-off (``build/handoff/work/logs/<revision>_top_ss.log``) and the
+``clock_latency_ns`` and ``clock_skew_ns`` figures of the top's sign-off
+report. The Liberty models carry the insertion delay of each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode, max
+     - Shift mode, max
+   * - ``mem_*``
+     - ``clk_core``
+     - 550 ps
+     - 2,000 ps
+   * - ``vox_*``
+     - ``clk_core``
+     - 400 ps
+     - 2,000 ps
+   * - ``ahb_*``, ``irq``
+     - ``hclk``
+     - 1,250 ps
+     - 2,000 ps
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 200 ps
+     - 2,000 ps
+   * - ``hresetn``
+     - ``hclk``
+     - 500 ps
+     - 2,000 ps
+   * - ``scan_en``, ``test_mode``, every scan chain but chain 2
+     - ``clk_core``
+     - 200 ps
+     - 2,000 ps
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - ``hclk``
+     - 500 ps
+     - 2,000 ps
+
+Every min delay is 0. Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R``
+and outputs with a 4 fF load. Paths between ``clk_core`` and ``hclk`` are
+bounded to 1,000 ps without clock latency and their hold is not checked,
+because every crossing passes a synchronizer or a handshake. The path from
+``rst_core_n`` to the reset synchronizer is bounded to 300 ps past its
+functional budget, and its removal is not checked.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Requirement
-   * - ``clk_core``
-     - 1.0 GHz in functional mode and 100 MHz in shift mode
-   * - ``hclk``
-     - 400 MHz in functional mode and 100 MHz in shift mode, with no phase
-       relation to ``clk_core``
+     - Assertion
+     - Release
    * - ``rst_core_n``
-     - asserted asynchronously, active low, together with the reset of the
-       memory interconnect port and of the voxel stream sink
+     - asynchronous, active low
+     - at any time, through the block's two-stage synchronizer on
+       ``clk_core``
    * - ``hresetn``
-     - active low, deasserted synchronously to ``hclk``
+     - active low
+     - synchronous to ``hclk``, by your reset logic, because it is used
+       without a synchronizer
 
-The block releases ``rst_core_n`` through its own reset synchronizer, so you
-need not align its release to ``clk_core``. Because the memory interconnect
-port and the stream sink are reset with the core, no response or transfer is
-left in flight across a core reset. ``hresetn`` is used directly and is not
-synchronized, so it must meet the ``hclk`` budget of :doc:`plan`. The two
-resets may be asserted alone or together, with the outcome specified in
-:doc:`interface`. The clock uncertainties that the timing assumes are given in
-the section Clocks, resets and modes of :doc:`plan`.
+Keep both clocks running while the resets are asserted, because every register
+except the two synchronizer stages resets synchronously. The top keeps the
+partitions' clocks on while the core reset is asserted and for eight cycles
+after it. The testbench asserts both resets for 20 ``clk_core`` cycles, and
+that is the only length it tests. Reset the memory interconnect port and the
+voxel stream sink together with ``rst_core_n``, so that no response or
+transfer is left in flight. The memory port and the stream stay idle until
+about 12 cycles after the release.
 
-Supply
-------
+At power-up, start both clocks before you assert the resets. The testbench
+releases ``hresetn`` first and ``rst_core_n`` at the next falling edge of
+``clk_core``, and that is the only order it tests. Later, either reset may be
+asserted alone or both together, with the outcome specified in
+:doc:`interface`.
 
-The block's static IR drop budget of 1.0% at the top level (the partitions add
-their own 1.5%) holds only if the chip feeds it from above. Run M8 straps of
-each rail across the block at most 10.8 um apart, and join each of them to
-every M7 strap of its rail that it crosses. The sign-off of the top feeds the
-block at exactly those crossings, from the file ``signoff/gemlik_vms_sources.toml``
-(written by ``make power-sources``). The drop of the chip's own grid down to
-M8 is not in the block's budget. The block draws its current mostly inside the
-lanes, where each lane's eight SRAMs are counted at their Liberty power plus
-2 mW.
+Scan
+----
+
+The block has 43 scan chains on ``scan_in[42:0]`` and ``scan_out[42:0]``, with
+``scan_en`` and ``test_mode``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+   * - 0, 1
+     - top
+     - ``clk_core``
+   * - 2
+     - top
+     - ``hclk``
+   * - 3 to 10, 11 to 18, 19 to 26, 27 to 34
+     - ``u_lane0`` to ``u_lane3``
+     - ``clk_core``
+   * - 35 to 42
+     - ``u_voxel``
+     - ``clk_core``
+
+Two modes are constrained. In functional mode ``scan_en`` and ``test_mode``
+are 0. In shift mode both are 1 and both clocks run at 100 MHz. ``test_mode``
+forces every clock gate on and holds the output of the core reset synchronizer
+inactive, so every flop on a chain shifts. The first stage of each of the
+top's four synchronizers is a plain flop on no chain. No capture mode is
+constrained.
+
+The RTL ties every ``scan_out`` low, because the flops are swapped to scan
+flops and stitched into chains only in the layout. Build your test patterns
+from the routed netlists of the hand-off. The chain lengths of each level are
+printed by the spare cell check of its final layout
+(``build/<level>/reports/final_spares.txt``), and ``make check-scan`` shifts
+through every chain.
+
+Revision B
+----------
+
+Revision B changes two functions in metal alone, on the spare cells of
+revision A (see ``eco/README.rst``). Both changes still wait for the approvals
+that the specification names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Change
+     - Waits for
+   * - Lane
+     - a leaf requests its refill at 32 free entries instead of 64
+     - the memory subsystem owner's approval of the closer request spacing
+   * - Top
+     - an AHB-Lite write to a read-only or unmapped address gets the two-cycle
+       ERROR response instead of OKAY
+     - the customer's firmware approval
+
+Revision B's ports, pins, outline, supply and port budgets are those of
+revision A.
 
 Buffers for software
 --------------------
@@ -132,31 +344,12 @@ For example, a frame of 100,000 points at a run depth of 8 gives
 ``Q = 3,125``, and each scratch buffer needs 800,000 bytes. Read ``D`` from
 PARAM rather than assume it.
 
-Scan
-----
-
-The block has 43 scan chains on ``scan_in[42:0]`` and ``scan_out[42:0]``, with
-``scan_en`` and ``test_mode``. The top holds chains 0 and 1 on ``clk_core``
-and chain 2 on ``hclk``, and each partition holds 8 chains on ``clk_core``.
-The chains of each instance are listed in :doc:`interface`.
-
-Two modes are constrained. In functional mode ``scan_en`` and ``test_mode``
-are 0. In shift mode both are 1, and both clocks run at 100 MHz. ``test_mode``
-forces every clock gate on and holds the output of the core reset synchronizer
-inactive, so every flop on a chain shifts. The first stage of each of the
-top's four clock domain synchronizers is a plain flop and is on no chain. No
-capture mode is constrained.
-
-The RTL ties every ``scan_out`` low, because the flops are swapped to scan
-flops and stitched into chains in the layout. Build your test patterns from
-the layout netlists. The chain lengths of each level are printed by the spare
-cell check of its final layout (``build/<level>/reports/final_spares.txt``).
-
 Status
 ------
 
 The sign-off status of every level, with each open check and its figure, is
 kept in the README at the top of the repository. Until it reports a passing
-sign-off at every level, treat the views as preliminary. Make writes LEF
-abstracts and Liberty views only for the two partitions so far, and not yet
-for the top itself.
+sign-off at every level of a revision, treat that revision's views as
+preliminary. The SRAM (``fakeregfile_128x64``) has no layout in the kit, so it
+stays an empty cell in every GDS, and its timing comes from a typical-only
+Liberty view. Every SRAM figure is therefore an estimate.
