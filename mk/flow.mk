@@ -25,13 +25,14 @@ FLOORPLAN_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl pins.tcl f
 PLACE_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl place.tcl)
 VIEWS_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl abstract.tcl)
 SPARES_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl spare_cells.tcl spares.tcl)
-CTS_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl cts.tcl)
+CTS_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl clock_balance.tcl cts.tcl)
 GROUTE_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl groute.tcl)
 ROUTE_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl route.tcl)
 ECO_TCL := $(addprefix flow/common/,kit.tcl checks.tcl scan.tcl eco.tcl)
 PARTITION_VIEWS := build/lane/views/gemlik_lane.lef build/lane/views/gemlik_lane_ss.lib \
 	build/voxel/views/gemlik_voxel.lef build/voxel/views/gemlik_voxel_ss.lib
 PARTITION_FAST_VIEWS := build/lane/views/gemlik_lane_ff.lib build/voxel/views/gemlik_voxel_ff.lib
+PARTITION_CLOCKS := build/lane/views/gemlik_lane_clock.txt build/voxel/views/gemlik_voxel_clock.txt
 PARTITION_GDS := build/lane/final.gds build/voxel/final.gds
 
 # GDS merge
@@ -133,14 +134,16 @@ build/$(1)/cts.odb: build/$(1)/spares.odb build/$(1)/cts.stamp $(5) | build/$(1)
 	set -o pipefail; $$(PNR_RUN) flow/$(1)/cts.tcl 2>&1 | tee build/$(1)/logs/cts.log
 
 build/$(1)/groute.stamp: FORCE $(2)
-	@$$(STAMP) $$@ $(2) $$(GROUTE_TCL) flow/$(1)/setup.tcl flow/$(1)/groute.tcl
+	@$$(STAMP) $$@ $(2) $$(GROUTE_TCL) flow/$(1)/setup.tcl flow/$(1)/groute.tcl \
+	  $$(if $$(wildcard flow/$(1)/clock_balance.tcl),flow/common/clock_balance.tcl flow/$(1)/clock_balance.tcl)
 
 build/$(1)/groute.odb: build/$(1)/cts.odb build/$(1)/groute.stamp
 	@echo "flow: $(1) global route"
 	set -o pipefail; $$(PNR_RUN) flow/$(1)/groute.tcl 2>&1 | tee build/$(1)/logs/groute.log
 
 build/$(1)/route.stamp: FORCE $(2)
-	@$$(STAMP) $$@ $(2) $$(ROUTE_TCL) flow/$(1)/setup.tcl flow/$(1)/route.tcl
+	@$$(STAMP) $$@ $(2) $$(ROUTE_TCL) flow/$(1)/setup.tcl flow/$(1)/route.tcl \
+	  $$(if $$(wildcard flow/$(1)/clock_balance.tcl),flow/common/clock_balance.tcl flow/$(1)/clock_balance.tcl)
 
 build/$(1)/route.odb: build/$(1)/groute.odb build/$(1)/route.stamp
 	@echo "flow: $(1) detailed route"
@@ -178,13 +181,13 @@ $(eval $(call level_stages,top,$(TOP_NETLIST) $(TOP_SDC),$(PARTITION_VIEWS),$(fi
 
 $(eval $(call level_layout,lane,$(LANE_NETLIST) $(LANE_SDC),$(SRAM_LEF),$(LANE_SPARES)))
 $(eval $(call level_layout,voxel,$(VOXEL_NETLIST) $(VOXEL_SDC),,$(VOXEL_SPARES)))
-$(eval $(call level_layout,top,$(TOP_NETLIST) $(TOP_SDC),$(filter %.lef,$(PARTITION_VIEWS)),$(TOP_SPARES),$(PARTITION_FAST_VIEWS),$(PARTITION_GDS)))
+$(eval $(call level_layout,top,$(TOP_NETLIST) $(TOP_SDC),$(filter %.lef,$(PARTITION_VIEWS)),$(TOP_SPARES),$(PARTITION_FAST_VIEWS) $(PARTITION_CLOCKS),$(PARTITION_GDS)))
 
 # Partition views for the top
 # Each corner's timing view is written in a session of its own, with that corner alone
 # loaded. The slow session also writes the LEF abstract.
 define partition_views
-views-$(1): build/$(1)/views/gemlik_$(1).lef build/$(1)/views/gemlik_$(1)_tt.lib build/$(1)/views/gemlik_$(1)_ff.lib
+views-$(1): build/$(1)/views/gemlik_$(1).lef build/$(1)/views/gemlik_$(1)_clock.txt build/$(1)/views/gemlik_$(1)_tt.lib build/$(1)/views/gemlik_$(1)_ff.lib
 
 build/$(1)/views.stamp: FORCE $(2)
 	@$$(STAMP) $$@ $(2) $$(VIEWS_TCL) flow/$(1)/setup.tcl flow/$(1)/abstract.tcl
@@ -192,7 +195,7 @@ build/$(1)/views.stamp: FORCE $(2)
 build/$(1)/views/gemlik_$(1).lef: build/$(1)/final.odb build/$(1)/views.stamp
 	set -o pipefail; VIEW_CORNER=SS $$(PNR_RUN) flow/$(1)/abstract.tcl 2>&1 | tee build/$(1)/logs/abstract_ss.log
 
-build/$(1)/views/gemlik_$(1)_ss.lib: build/$(1)/views/gemlik_$(1).lef ;
+build/$(1)/views/gemlik_$(1)_ss.lib build/$(1)/views/gemlik_$(1)_clock.txt: build/$(1)/views/gemlik_$(1).lef ;
 
 build/$(1)/views/gemlik_$(1)_%.lib: build/$(1)/final.odb build/$(1)/views.stamp
 	set -o pipefail; VIEW_CORNER=$$(shell echo $$* | tr a-z A-Z) $$(PNR_RUN) flow/$(1)/abstract.tcl 2>&1 \

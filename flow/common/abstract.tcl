@@ -35,4 +35,20 @@ proc write_partition_views {design sdc stage_dir corner} {
   set library ${design}_[string tolower $corner]
   write_timing_model -library_name $library $stage_dir/views/$library.lib
   puts "views: $stage_dir/views/$library.lib"
+
+  # Note the mean register latency for the top's tree
+  # It is timed with the constraints' driving cell on the clock port, which gives the
+  # clock edge about the slew that it has at the top: without it the mean came out
+  # 20 ps below the partition's arrivals in flat timing. The driver stays out of the
+  # views, which are written by now.
+  if {$corner eq "SS"} {
+    read_checked_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set latency [open $stage_dir/views/${design}_clock.txt w]
+    foreach clock [all_clocks] {
+      puts $latency "[get_name $clock] [format %.1f [mean_clock_arrival [get_name $clock]]]"
+    }
+    close $latency
+    puts "views: $stage_dir/views/${design}_clock.txt"
+  }
 }

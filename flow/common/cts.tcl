@@ -1,5 +1,6 @@
 # Clock tree steps
 
+source flow/common/clock_balance.tcl
 file mkdir $stage_dir/reports
 set block [ord::get_db_block]
 
@@ -34,9 +35,10 @@ puts "cts: trees built"
 # Give each SRAM a clock buffer of its own on its former clock's tree
 # The buffer stands beside the SRAM's pins and hangs on the nearest net that drives leaf
 # buffers, so the SRAM sees a leaf's latency. Hung straight on a leaf net, the SRAM pins
-# and their wire slowed the clock edge at that leaf's registers past the slew limit. Only
-# nets that the tree builder grew from the pin's former net qualify, so that no SRAM moves
-# behind another clock gate.
+# and their wire slowed the clock edge at that leaf's registers past the slew limit. The
+# two clock pins load the buffer with 50 fF, so it is a BUFx16f: a BUFx4 there took
+# 135 ps and left the SRAMs 70 ps after the registers. Only nets that the tree builder
+# grew from the pin's former net qualify, so that no SRAM moves behind another clock gate.
 proc tree_nets {root} {
   set nets [list $root]
   set pending [list $root]
@@ -56,9 +58,10 @@ proc tree_nets {root} {
   return $nets
 }
 
-proc drives_registers {net} {
+proc clocks_registers {net} {
   foreach load [$net getITerms] {
-    if {[[[$load getInst] getMaster] isSequential]} {
+    set master [[$load getInst] getMaster]
+    if {![$master isBlock] && [$master isSequential]} {
       return 1
     }
   }
@@ -73,7 +76,7 @@ proc nearest_branch_net {x y root} {
     foreach load [$net getITerms] {
       set cell [$load getInst]
       if {![$load isOutputSignal] && [regexp {^BUF} [[$cell getMaster] getName]]
-          && [drives_registers [[$cell findITerm Y] getNet]]} {
+          && [clocks_registers [[$cell findITerm Y] getNet]]} {
         incr leaves
       }
     }
@@ -107,7 +110,10 @@ dict for {name pins} $by_macro {
     set x [expr {[$box xMax] + round(2.5 * $units)}]
   }
   set branch [nearest_branch_net $x $y $root]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_clock_buffer]
+  if {$branch eq ""} {
+    error "cts: no net of the tree from [$root getName] drives leaf buffers"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] ${name}_clock_buffer]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set clock_net [odb::dbNet_create $block ${name}_clock]
@@ -131,6 +137,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_macro_clocks $held_clock_pins [get_name [lindex [all_clocks] 0]] slow
 
 # Repair setup and hold at both corners
 # Repair sizes and removes cells put in by hand, so the spare flops are held from here on.

@@ -17,10 +17,11 @@ report_worst_slack -min -digits 1
 
 # Repair slew, load and timing on the routes and route the changes again
 # Hold is padded to 15 ps: extraction after detailed routing took up to 7 ps off the
-# hold slack of the global routes, and flat timing at the top takes a few more.
+# hold slack of the global routes, and flat timing at the top takes a few more. Each
+# level sets its own setup margin.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose

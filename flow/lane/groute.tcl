@@ -10,4 +10,8 @@ set ::clock_tree_built 1
 read_checked_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Set the setup margin of the repair
+# The lane keeps the 49 ps of setup slack of its first sign-off: the quantizer's
+# multipliers were left at 40 ps with a margin of 5.
+set setup_margin 55
 source flow/common/groute.tcl

@@ -10,4 +10,6 @@ set ::clock_tree_built 1
 read_checked_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Set the setup margin of the repair
+set setup_margin 5
 source flow/common/groute.tcl
