@@ -1,19 +1,16 @@
 name,figure,value
-gemlik_lane,bench_merge_entries_per_kcycle,951
-gemlik_lane,bench_pass0_beats_per_kcycle,1000
-gemlik_lane,bench_voxels_per_kcycle,632
-gemlik_lane,cell_area_um2,4797.65
+gemlik_lane,cell_area_um2,4743.6
 gemlik_lane,core_area_um2,12215.1
 gemlik_lane,die_area_um2,12718.9
 gemlik_lane,excepted_endpoints,0
 gemlik_lane,exceptions,4
-gemlik_lane,hold_slack_ns,0.012443
+gemlik_lane,hold_slack_ns,0.011603
 gemlik_lane,period_ns,1
-gemlik_lane,power_mw,54.3616
-gemlik_lane,setup_slack_ns,0.049291
+gemlik_lane,power_mw,38.4124
+gemlik_lane,setup_slack_ns,0.080133
 gemlik_lane,synth_cells,22850
 gemlik_lane,timed_endpoints,29644
-gemlik_lane,wire_length_um,161518
+gemlik_lane,wire_length_um,159213
 gemlik_vms,bench_merge_entries_per_kcycle,951
 gemlik_vms,bench_pass0_beats_per_kcycle,1000
 gemlik_vms,bench_voxels_per_kcycle,632
