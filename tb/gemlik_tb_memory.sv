@@ -92,7 +92,9 @@ module gemlik_tb_memory (
   int         inject_pass;
   int         inject_ordinal;
   logic [1:0] inject_resp;
+  logic       inject_held;
   logic       injected;
+  logic       holding;
   int         read_beats_in_pass;
   int         responses_in_pass;
   logic [7:0] counted_pass;
@@ -106,7 +108,9 @@ module gemlik_tb_memory (
     inject_pass = 0;
     inject_ordinal = 0;
     inject_resp = 2'b00;
+    inject_held = 1'b0;
     injected = 1'b0;
+    holding = 1'b0;
     read_beats_in_pass = 0;
     responses_in_pass = 0;
     counted_pass = 8'hFF;
@@ -196,10 +200,21 @@ module gemlik_tb_memory (
     injected = 1'b0;
   endtask
 
+  // Keep an armed R beat back until released, and the beats behind it with it.
+  task automatic hold_error(input logic hold);
+    inject_held = hold;
+  endtask
+
   task automatic disarm_error();
     inject_armed = 1'b0;
+    inject_held = 1'b0;
     injected = 1'b0;
   endtask
+
+  function automatic logic read_error_due();
+    return inject_armed && inject_on_read && int'(pass_index) == inject_pass
+           && read_beats_in_pass + 1 == inject_ordinal;
+  endfunction
 
   function automatic logic quiet();
     return reads.size() == 0 && writes.size() == 0 && early_beats.size() == 0
@@ -356,7 +371,8 @@ module gemlik_tb_memory (
       // present the next read beat
       if (!(rvalid && !rready)) begin
         chosen = choose_read();
-        if (chosen >= 0 && reads[chosen].ready <= longint'(cycle)) begin
+        holding = chosen >= 0 && reads[chosen].ready <= longint'(cycle) && inject_held && read_error_due();
+        if (chosen >= 0 && reads[chosen].ready <= longint'(cycle) && !holding) begin
           logic [1:0] resp;
           resp = 2'b00;
           read_beats_in_pass++;

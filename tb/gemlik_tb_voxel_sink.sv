@@ -21,6 +21,7 @@ module gemlik_tb_voxel_sink (
   int          ready_percent;
   int          ready_hold;
   int          ready_every;
+  logic        ready_held;
   logic [31:0] random_state;
 
   // frame state
@@ -30,6 +31,7 @@ module gemlik_tb_voxel_sink (
   int           total;
   logic         complete;
   logic         closed;
+  logic         whole_expected;
   int           received;
   int           after_error;
   longint       first_cycle;
@@ -49,6 +51,7 @@ module gemlik_tb_voxel_sink (
     ready_percent = 100;
     ready_hold = 0;
     ready_every = 0;
+    ready_held = 1'b0;
     random_state = 32'h8765_4321;
     frame_active = 1'b0;
     reset_seen = 1'b0;
@@ -83,6 +86,7 @@ module gemlik_tb_voxel_sink (
     total = 0;
     complete = 1'b0;
     closed = 1'b0;
+    whole_expected = 1'b0;
     received = 0;
     after_error = 0;
     first_cycle = 0;
@@ -98,15 +102,26 @@ module gemlik_tb_voxel_sink (
     frame_active = 1'b1;
   endtask
 
+  // Hold tready low until released, whatever the back-pressure settings.
+  task automatic hold_ready(input logic hold);
+    ready_held = hold;
+  endtask
+
+  // Expect the whole stream exact even though an error comes, because the
+  // error arrives only after the last voxel has been formed.
+  task automatic expect_whole();
+    whole_expected = 1'b1;
+  endtask
+
   // Check the stream at the frame end: whole and exact, or closed after an error.
   task automatic end_frame(input logic clean, input logic close_expected);
-    if (clean && (!complete || expected.size() != 0)) begin
+    if ((clean || whole_expected) && (!complete || expected.size() != 0)) begin
       fail($sformatf("%s: %0d of %0d voxels received", frame_name, received, total));
     end
-    if (!clean && close_expected && !closed) begin
+    if (!clean && !whole_expected && close_expected && !closed) begin
       fail($sformatf("%s: the stream was not closed with a zero-count voxel", frame_name));
     end
-    if (!clean && !close_expected && received != 0) begin
+    if (!clean && !whole_expected && !close_expected && received != 0) begin
       fail($sformatf("%s: %0d voxels sent although the last pass never started", frame_name, received));
     end
     frame_active = 1'b0;
@@ -137,12 +152,17 @@ module gemlik_tb_voxel_sink (
     received++;
     count_sum += longint'(voxel[87:64]);
 
-    // After an error anything may drain out, up to the zero-count voxel with tlast.
-    if (error_seen) begin
+    // After an error anything may drain out, up to the zero-count voxel with
+    // tlast. That voxel sums no point, so its sum and mean are zero as well.
+    if (error_seen && !whole_expected) begin
       after_error++;
       if (last) begin
         if (voxel[87:64] != '0) begin
           fail($sformatf("%s: closing voxel %h after the error has a nonzero count", frame_name, voxel));
+        end
+        if (voxel[127:88] != '0 || voxel[63:48] != '0) begin
+          fail($sformatf("%s: closing voxel %h has sum %0d and mean %h, expected zero", frame_name,
+                         voxel, voxel[127:88], voxel[63:48]));
         end
         closed = 1'b1;
         $display("sink: %s stream closed after the error, %0d voxels before it", frame_name,
@@ -201,7 +221,7 @@ module gemlik_tb_voxel_sink (
 
       // drive tready for the next cycle
       draw = (next_random() % 100) < ready_percent;
-      if (ready_every > 0 && (cycle % longint'(ready_every)) < longint'(ready_hold)) begin
+      if (ready_held || (ready_every > 0 && (cycle % longint'(ready_every)) < longint'(ready_hold))) begin
         draw = 1'b0;
       end
       tready <= draw;

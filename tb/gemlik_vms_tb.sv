@@ -52,6 +52,18 @@ module gemlik_vms_tb;
   localparam int CUT_POINTS = 4 * ((1 << 19) + 1);
   localparam int CUT_BEAT = 400;
 
+  // In count_3 lane 3 has no point, so beat 3 of the single quad read of
+  // pass 1, the last pass, carries no entry. Holding it back with an error
+  // lets the last voxel form first, and the held stream keeps the pass open.
+  localparam int LATE_BEAT = 4;
+  localparam int LATE_SETTLE = 400;
+
+  // A frame of one to four points, one in each lane from lane 0 on, sends its
+  // first voxel at most this many cycles after pass 1 reads the beat of its
+  // last lane. The value is the design's, as measured without back-pressure,
+  // so a cycle lost on the load path of any lane shows.
+  localparam int QUAD_LATENCY = 33;
+
   // clocks and resets
   logic        clk_core;
   logic        hclk;
@@ -129,6 +141,8 @@ module gemlik_vms_tb;
   realtime      busy_started;
   realtime      irq_seen_at;
   int           frames_run;
+  longint       pass1_beat_cycle [4];
+  int           pass1_beats;
 
   gemlik_vms dut (
     .clk_core      (clk_core),
@@ -292,6 +306,14 @@ module gemlik_vms_tb;
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 64'd1;
+  end
+
+  // note the first R beats of pass 1
+  always @(posedge clk_core) begin
+    if (mem_rvalid && mem_rready && pass_index == 8'd1 && pass1_beats < 4) begin
+      pass1_beat_cycle[pass1_beats] = longint'(core_cycle);
+      pass1_beats++;
+    end
   end
 
   // AHB clock at an offset that never meets the core edges at 1 ns
@@ -571,6 +593,7 @@ module gemlik_vms_tb;
                           case_point_addr, case_scratch0, case_scratch1, case_pass_runs,
                           case_run_lengths, case_entries);
     u_sink.begin_frame(case_name, case_voxels);
+    pass1_beats = 0;
   endtask
 
   task automatic start_frame();
@@ -731,6 +754,36 @@ module gemlik_vms_tb;
     $display("bench: START with zero points refused with code 1");
   endtask
 
+  // Run the first one to four points of count_5 and time the first voxel.
+  task automatic check_quad_latency();
+    longint latency;
+    for (int points = 1; points <= 4; points++) begin
+      load_case("count_5");
+      while (case_words.size() > points) begin
+        void'(case_words.pop_back());
+      end
+      case_name = $sformatf("latency_%0d", points);
+      case_points = points;
+      model_case(case_quads, case_passes, case_fanin, case_pass_runs, case_run_lengths, case_entries,
+                 case_voxels);
+      program_case();
+      prepare_case();
+      start_frame();
+      wait_irq(frame_limit(), case_name);
+      finish_done();
+      if (pass1_beats < points) begin
+        fail($sformatf("%s: %0d R beats seen in pass 1", case_name, pass1_beats));
+      end
+      latency = u_sink.first_cycle - pass1_beat_cycle[points - 1];
+      $display("bench: %s first voxel taken %0d cycles after R beat %0d of pass 1", case_name, latency,
+               points - 1);
+      if (latency > longint'(QUAD_LATENCY)) begin
+        fail($sformatf("%s: first voxel taken %0d cycles after R beat %0d of pass 1, at most %0d expected",
+                       case_name, latency, points - 1, QUAD_LATENCY));
+      end
+    end
+  endtask
+
   task automatic test_counts();
     string names [$];
     int wready_percent;
@@ -746,6 +799,8 @@ module gemlik_vms_tb;
                  u_sink.received, u_sink.voxel_rate());
       end
     end
+
+    check_quad_latency();
 
     // slow the W channel for the prefetch frame alone
     wready_percent = u_memory.wready_percent;
@@ -820,6 +875,54 @@ module gemlik_vms_tb;
     u_memory.disarm_error();
   endtask
 
+  // Fail the last pass after its last voxel has formed but before the stream
+  // has taken it. The stream must end on that voxel, exact, with no closing
+  // voxel behind it, and the frame must still report the error.
+  task automatic late_error_frame(input logic [1:0] resp);
+    int code;
+    longint waited;
+    code = (resp == RESP_SLVERR) ? CODE_SLVERR : CODE_DECERR;
+    load_case("count_3");
+    program_case();
+    prepare_case();
+    u_sink.expect_whole();
+    u_sink.hold_ready(1'b1);
+    u_memory.arm_error(1'b1, 1, LATE_BEAT, resp);
+    u_memory.hold_error(1'b1);
+    $display("bench: %s will get a held error on R beat %0d of pass 1 with the stream stopped", case_name,
+             LATE_BEAT);
+    start_frame();
+
+    // wait for the held beat, then for the voxels to form
+    waited = 0;
+    while (!u_memory.holding) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > frame_limit()) begin
+        fail($sformatf("%s: R beat %0d of pass 1 never came due", case_name, LATE_BEAT));
+      end
+    end
+    repeat (LATE_SETTLE) @(posedge clk_core);
+    if (vox_tvalid !== 1'b1) begin
+      fail($sformatf("%s: no voxel waits on the stopped stream", case_name));
+    end
+
+    // release the error, then the stream
+    u_memory.hold_error(1'b0);
+    while (!u_memory.injected) begin
+      @(posedge clk_core);
+    end
+    repeat (LATE_SETTLE) @(posedge clk_core);
+    u_sink.hold_ready(1'b0);
+    $display("bench: %s error given at cycle %0d, stream released", case_name, core_cycle);
+    wait_irq(frame_limit(), case_name);
+    if (u_traffic.error_code != code) begin
+      fail($sformatf("%s: the monitor saw code %0d", case_name, u_traffic.error_code));
+    end
+    finish_failed(code, 1'b0);
+    u_memory.disarm_error();
+  endtask
+
   task automatic test_errors(input logic [1:0] resp);
     string chosen;
     logic [1:0] kind;
@@ -838,6 +941,7 @@ module gemlik_vms_tb;
       error_frame("fault", 1'b0, 0, 2, kind);
       error_frame("fault", 1'b1, 1, 100, kind);
     end
+    late_error_frame(kind);
     run_clean("fault");
     run_clean("fault_short");
   endtask
