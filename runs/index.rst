@@ -185,3 +185,36 @@ Areas are standard-cell area in um2 without the SRAMs.
      -
      -
      -
+   * - :doc:`r07_clock_balance`
+     - 98caafa
+     - lane
+     - whole sign-off, PASS
+     - +80.1
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 22,850
+     - 4,744
+   * - :doc:`r07_clock_balance`
+     - 98caafa
+     - voxel
+     - whole sign-off, PASS
+     - +29.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 38,327
+     - 9,523
+   * - :doc:`r07_clock_balance`
+     - 98caafa
+     - top
+     - whole sign-off, PASS (global-route balance)
+     - +53.6
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 7,315
+     - 2,358

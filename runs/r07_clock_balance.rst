@@ -7,8 +7,8 @@ the registers, the top's registers spread over 75.4 ps on ``clk_core``, and
 flat timing missed setup by 2.5 ps on memory read data into ``u_mem_slice``.
 This run found the cause of each, changed the flow and rebuilt every level. The
 RTL did not change. Figures are from ``make check-clock-tree`` and
-``make check-flat`` on the layouts of commit 98caafa, and from the sign-off
-slack check.
+``make check-flat`` on the layouts of commit 98caafa and, for the touch-up that
+was kept, of commit f198821, and from the sign-off slack check.
 
 SRAM clock pins in the lane
 ---------------------------
@@ -48,7 +48,7 @@ with the driving cell of its constraints), and the top delays each group of
 early sinks, a partition pin or the registers on one clock net, by a buffer
 until it is within 5 ps of the latest group.
 
-Three places to do this were tried:
+Four ways of doing this were tried:
 
 .. list-table::
    :header-rows: 1
@@ -68,45 +68,52 @@ Three places to do this were tried:
      - 93.8
      - 41.9
      - +23.6, -1.6
-   * - Global routes (kept)
+   * - Global routes
      - 53.3
      - 40.6
      - 23.4
      - +23.6, +6.3
-   * - Global routes, then a touch-up on the extracted wires after detailed
-       routing, groups over 20 ps early
+   * - Global routes, then a touch-up on the extracted wires for groups over
+       20 ps early, no hold repair
      - 41.5
      - 32.0
      - 24.7
      - +23.6, -5.9
-   * - As above at 12 ps, with hold repaired on the routed layout
-     - 51.4
-     - 29.8
-     - 20.7
-     - -24.5, +0.5
+   * - Global routes, then a touch-up for groups over 15 ps early with each
+       buffer amid its group's pins, and hold repaired to 5 ps (kept)
+     - 32.4
+     - 31.2
+     - 19.2
+     - +23.6, +5.7
 
 Against extraction, placement estimates put the top's clock groups 30 to 110 ps
 late, and global routes 25 to 65 ps late (mean 45 ps, standard deviation 6 ps
-over 173 groups). The spread that is left comes from that scatter along the
-long delay chains that the tree builder puts ahead of the top's registers to
-match the partitions' insertion delay. A touch-up on extracted wires closed
-most of the spread, but the later capture clocks took hold slack, and the hold
-repair on the routed layout then cost setup. The global-route balance is kept,
-and the spread stays open in ``signoff/pending``.
+over 173 groups). The scatter comes from the long delay chains that the tree
+builder puts ahead of the top's registers to match the partitions' insertion
+delay. A balance on global routes therefore leaves about 50 ps of spread, and
+the touch-up after detailed routing takes it up on the extracted wires. Its
+buffers first stood where the router chose, which put the buffer of a partition
+pin at the partition's corner, far from the pin, and one partition came 120 ps
+late. Placed amid the pins of their group, two rounds balanced every group.
+The later capture clocks took hold slack (-3.2 ps), and a hold repair on the
+routed layout to 5 ps brought it back to +5.7 ps with setup unchanged. An
+earlier try with a 12 ps touch-up and 8 ps of hold margin lost 24.5 ps of flat
+setup, so the smaller margin was kept. The touch-up and the repair added 869
+cells at the top.
 
 Flat timing
 -----------
 
 Flat timing passes in both modes at both corners::
 
-   flat: func_slow              23.6        0.0       21.9        0.0
-   flat: func_fast             232.7        0.0        6.3        0.0
-   flat: shift_slow            639.5        0.0       21.9        0.0
-   flat: shift_fast            845.1        0.0        6.3        0.0
+   flat: func_slow              23.6        0.0       27.3        0.0
+   flat: func_fast             228.5        0.0        5.7        0.0
+   flat: shift_slow            630.6        0.0       27.3        0.0
+   flat: shift_fast            845.0        0.0        5.7        0.0
    flat: PASS gemlik_vms, 4 modes and corners, no negative slack
 
 The memory read inputs miss no longer because the top's registers now lie
-within 23.4 ps of every partition's mean, where they were 126 ps ahead of the
+within 19.2 ps of every partition's mean, where they were 126 ps ahead of the
 hierarchy's mean before.
 
 Routed ECO stage
@@ -139,13 +146,13 @@ Results
      - 33.6, +5.5
    * - Top ``clk_core`` and ``hclk`` spread
      - 75.4, 39.9
-     - 53.3, 40.6
+     - 32.4, 31.2
    * - Levels' mean arrivals, largest offset
      - 30.0
-     - 23.4
+     - 19.2
    * - Flat setup, hold
      - -2.5, +3.7
-     - +23.6, +6.3
+     - +23.6, +5.7
 
 The voxel partition was rebuilt through the same stages, with the same spread
 (19.8 ps) and slack. Whether its layout came out identical was not checked.

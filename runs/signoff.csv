@@ -14,19 +14,19 @@ gemlik_lane,wire_length_um,159213
 gemlik_vms,bench_merge_entries_per_kcycle,951
 gemlik_vms,bench_pass0_beats_per_kcycle,1000
 gemlik_vms,bench_voxels_per_kcycle,632
-gemlik_vms,cell_area_um2,2357.8
+gemlik_vms,cell_area_um2,2430.82
 gemlik_vms,core_area_um2,81748.6
 gemlik_vms,die_area_um2,83077.5
 gemlik_vms,excepted_endpoints,808
 gemlik_vms,exceptions,16
-gemlik_vms,hold_slack_ns,0.012148
+gemlik_vms,hold_slack_ns,0.004735
 gemlik_vms,max_delays_ns,5.6
 gemlik_vms,period_ns,1
-gemlik_vms,power_mw,168.579
-gemlik_vms,setup_slack_ns,0.053558
+gemlik_vms,power_mw,168.813
+gemlik_vms,setup_slack_ns,0.048369
 gemlik_vms,synth_cells,7315
 gemlik_vms,timed_endpoints,13825
-gemlik_vms,wire_length_um,178614
+gemlik_vms,wire_length_um,181854
 gemlik_voxel,bench_merge_entries_per_kcycle,951
 gemlik_voxel,bench_pass0_beats_per_kcycle,1000
 gemlik_voxel,bench_voxels_per_kcycle,632
