@@ -11,6 +11,18 @@ gemlik_lane,setup_slack_ns,0.080133
 gemlik_lane,synth_cells,22850
 gemlik_lane,timed_endpoints,29644
 gemlik_lane,wire_length_um,159213
+gemlik_lane-revb,cell_area_um2,4743.6
+gemlik_lane-revb,core_area_um2,12215.1
+gemlik_lane-revb,die_area_um2,12718.9
+gemlik_lane-revb,excepted_endpoints,0
+gemlik_lane-revb,exceptions,4
+gemlik_lane-revb,hold_slack_ns,0.011732
+gemlik_lane-revb,period_ns,1
+gemlik_lane-revb,power_mw,38.3935
+gemlik_lane-revb,setup_slack_ns,0.080133
+gemlik_lane-revb,synth_cells,22872
+gemlik_lane-revb,timed_endpoints,29644
+gemlik_lane-revb,wire_length_um,159707
 gemlik_vms,bench_merge_entries_per_kcycle,951
 gemlik_vms,bench_pass0_beats_per_kcycle,1000
 gemlik_vms,bench_voxels_per_kcycle,632
