@@ -166,6 +166,20 @@ foreach bit {2 3 4 5} {
   }
 }
 
+# Give the output of a buffer that a net drives, or the net itself
+# The unmapped decode is a small gate whose loads sit behind a repair buffer, and
+# the spare NAND2 that read it straight away took its edge to 0.36 ns at SS, over
+# the 0.32 ns limit. The buffer's output carries the same value.
+proc eco_buffered {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 # Take the spares near the response registers
 # The change needs three inverters, three NOR2, two NAND3 and two AO22, more than
 # a cluster holds, so the nearest cluster gives the error decode and the next one
@@ -207,7 +221,7 @@ eco_connect $transfer_nand B $bus(ahb_hready)
 eco_connect $transfer_nand C $bus(ahb_htrans\[1\])
 set transfer_n [eco_output $transfer_nand revb_transfer_n]
 eco_connect $unmapped_nand A $bus(ahb_hwrite)
-eco_connect $unmapped_nand B $unmapped
+eco_connect $unmapped_nand B [eco_buffered $unmapped]
 set unmapped_write_n [eco_output $unmapped_nand revb_unmapped_write_n]
 eco_connect $valid_inverter A $valid_write
 set valid_write_n [eco_output $valid_inverter revb_valid_write_n]
