@@ -1075,8 +1075,20 @@ The top joins the lanes where its M7 straps cross their M6 pins, and it lays
 M6 straps over the voxel partition to join its M5 pins to M7. The
 specification's static IR drop of 2.5% per rail is shared between the levels,
 because the drop inside a partition adds to the drop of the top's grid at the
-partition's pins. Each partition may drop 1.5% and the top's grid 1.0%. Each
-SRAM is counted at 2 mW (estimate), which makes 16 mW for the SRAMs of a lane.
+partition's pins. Each partition may drop 1.0% and the top's grid 1.5%,
+because the top's grid carries the current of all five partitions. The SRAMs
+are counted at the power that their Liberty view states, about 4.4 mW each on
+the workload against the specification's estimate of 2 mW, so the drop is an
+estimate on the safe side. A lane then draws 38.4 mW, of which its SRAMs take
+34.8 mW.
+
+The top's grid is fed from the chip's M8 straps where they cross its M7
+straps, at most 10.8 um apart for each rail (see the integration guide). The
+M7 straps are 0.576 um wide at a 2.88 um pitch, within the 0.64 um width
+limit of M7, because the current of each lane enters the top's grid at the
+lane's M6 pins and has to spread along M7 to the feed points. The lanes'
+current comes in near the middle of each lane, so the straps over the lanes
+carry most of it.
 
 Spare cells are at least 2% of each level's standard cell area. They stand in
 clusters on a grid over the core, whose step is chosen so that one set of
@@ -1090,8 +1102,8 @@ each of NAND2, NOR2 and INV, one each of NAND3, NOR3, AOI22, OAI22, AO22, XOR2
 and XNOR2, and scan flops, two on ``clk_core`` in a partition, and one on
 ``clk_core`` and one on ``hclk`` at the top. Each spare flop hangs on the leaf
 net that clocks most registers of its clock and is spliced into a chain of
-that clock. The routed lane has 58 clusters with 2.86% of its cell area and no
-cell farther than 10.6 um from a cluster.
+that clock. The routed lane has 58 clusters with 2.83% of its cell area and no
+cell farther than 10.4 um from a cluster.
 
 .. list-table::
    :header-rows: 1
