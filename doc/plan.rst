@@ -970,8 +970,20 @@ leaves about 730 ps for the two selects, the wire and the flop's setup. The
 read address comes straight from a register, and the read enable from the ring
 and head counters, against the SRAM's setup of 50 ps. These figures rest on
 the SRAM's typical-only model and are estimates. The SRAM clock pins are kept
-off the clock tree while it is built and then joined to the nearest register
-leaf. Each SRAM is then clocked with the registers around it.
+off the clock tree while it is built, and each SRAM then gets a BUFx16f of its
+own beside its pins, hung on the nearest branch that drives leaf buffers. The
+two clock pins load that buffer with 50 fF, and the buffer brings the SRAM's
+clock to within about 5 ps of the lane's mean register arrival. No read or
+write path needs an offset there: both have over 400 ps of setup slack.
+
+Every level's tree is built to a spread of at most 40 ps between its
+registers. The top balances its own registers and each partition's clock pin
+to the latest of them, counting a partition at its pin's arrival plus the mean
+latency of its registers, which the partition writes with its views. Groups
+of early sinks are delayed by a buffer on global routes, and once more on the
+extracted wires after detailed routing, because the estimates of global
+routes scatter by 25 to 65 ps along the top's long delay chains. The hold that
+the later clocks take is repaired on the routed layout to 5 ps.
 
 Port budgets
 ------------
