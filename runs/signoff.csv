@@ -39,6 +39,22 @@ gemlik_vms,setup_slack_ns,0.048369
 gemlik_vms,synth_cells,7315
 gemlik_vms,timed_endpoints,13825
 gemlik_vms,wire_length_um,181854
+gemlik_vms-revb,bench_merge_entries_per_kcycle,951
+gemlik_vms-revb,bench_pass0_beats_per_kcycle,1000
+gemlik_vms-revb,bench_voxels_per_kcycle,632
+gemlik_vms-revb,cell_area_um2,2430.82
+gemlik_vms-revb,core_area_um2,81748.6
+gemlik_vms-revb,die_area_um2,83077.5
+gemlik_vms-revb,excepted_endpoints,808
+gemlik_vms-revb,exceptions,16
+gemlik_vms-revb,hold_slack_ns,0.004735
+gemlik_vms-revb,max_delays_ns,5.6
+gemlik_vms-revb,period_ns,1
+gemlik_vms-revb,power_mw,168.737
+gemlik_vms-revb,setup_slack_ns,0.048328
+gemlik_vms-revb,synth_cells,7297
+gemlik_vms-revb,timed_endpoints,13825
+gemlik_vms-revb,wire_length_um,183033
 gemlik_voxel,bench_merge_entries_per_kcycle,951
 gemlik_voxel,bench_pass0_beats_per_kcycle,1000
 gemlik_voxel,bench_voxels_per_kcycle,632
