@@ -218,3 +218,36 @@ Areas are standard-cell area in um2 without the SRAMs.
      - 0
      - 7,315
      - 2,358
+   * - :doc:`r07_clock_balance`
+     - 853e673
+     - top
+     - whole sign-off with --release, PASS (touch-up on extracted wires)
+     - +48.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 7,315
+     - 2,431
+   * - :doc:`r08_revision_b`
+     - 9a47553
+     - lane, revision B
+     - whole sign-off, PASS
+     - +80.1
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 22,850
+     - 4,744
+   * - :doc:`r08_revision_b`
+     - c405982
+     - top, revision B
+     - whole sign-off, PASS
+     - +48.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 7,315
+     - 2,431
