@@ -251,3 +251,14 @@ Areas are standard-cell area in um2 without the SRAMs.
      - 0
      - 7,315
      - 2,431
+   * - :doc:`r09_release`
+     - c405982
+     - every level, both revisions
+     - signoff run --release, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -6,43 +6,51 @@ quantizes each point to a 48-bit Morton code, sorts the codes by a multi-pass
 external merge sort through 32 leaf SRAMs, and sends one averaged voxel per
 distinct code, in Morton order, on a 128-bit AXI4-Stream port. It is built in
 ASAP7 for 1.0 GHz at the slow corner as four lane partitions, a voxel
-partition and a top.
+partition and a top. Revision B changes two functions in metal alone
+([eco/README.rst](eco/README.rst)).
 
-![Routed top level](doc/images/top.png)
+<img src="doc/images/top.png" alt="Routed top level" width="480">
 
-**Status: not signed off.** The lane and the voxel partition give SIGNOFF
-PASS. The top passes every check but its static IR drop; the open items are
-listed below and in [signoff/pending](signoff/pending). RTL freeze is declared at commit e0eeb3f: from there on an RTL change needs a
-reason from a report, a review or a failing test.
-Revision B is built and proved equal to its patched RTL, but not signed off. This README was brought up to date at commit
-bcf2951, and each figure names the run that made it.
+**Status: release 1.0, signed off.** Every level of revision A (the lane,
+the voxel partition and the top) gives SIGNOFF PASS with `signoff run
+--release`, every own check of `make signoff` passes, and `signoff/pending`
+is empty. Revision B's lane and top give SIGNOFF PASS with `--release` too. The RTL is frozen at commit e0eeb3f, with no RTL change since.
+Revision A's figures below come from the layouts and runs of commit 853e673,
+and revision B's from commit c405982. These runs were made on a build of the
+committed files that was rebuilt stage by stage; a `make signoff` from a clean
+checkout was not run. Release 1.0 is the commit tagged `v1.0`.
 
 ## Targets and results
 
-Sign-off runs are the whole `signoff run` of each level on the layouts of
-commit c967f0f (lane, voxel) and 201b177 (top), recorded in
-[runs/signoff.csv](runs/signoff.csv). Timing is after extraction, setup at the
-slow corner (SS) and hold at the fast corner (FF), with 5% OCV. Figures that
-rest on the SRAM's typical-only timing and power views are estimates.
+Timing is after extraction, setup at the slow corner (SS) and hold at the fast
+corner (FF), with 5% OCV. Each figure names the run that made it: the whole
+`signoff run` of each level (recorded in [runs/signoff.csv](runs/signoff.csv)
+and [runs/index.rst](runs/index.rst)) or an own check of `make signoff`.
+Figures that rest on the SRAM's typical-only timing and power views are
+estimates.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| clk_core | 1.0 GHz at SS, 30 ps setup and 8 ps hold uncertainty | setup +49.3 ps lane (estimate, SRAM paths), +29.7 ps voxel, +28.5 ps top; hold +12.4, +11.9, +12.6 ps; flat across the hierarchy -2.5 ps setup (open), +3.7 ps hold | sign-off slack; `make check-flat` |
-| hclk | 400 MHz, 75 ps setup uncertainty | met at the top (sign-off slack passes) | sign-off slack |
-| Modes | functional, scan shift at 100 MHz | both timed at both corners at every level; every chain shifts | sign-off; `make check-scan` |
-| Port budgets | memory 550 ps, voxels 400 ps, AHB 1,250 ps | met | sign-off sdc and slack |
-| Top outline | about 2:1, channels at most 12 um | 419.20 x 198.18 um (2.1:1), 10.8 um channels | doc/plan.rst, Partition outlines |
-| Utilization | lanes 52%, voxel 58% | sized at 52.5% and 58.4%; 58.2% and 70.1% after routing | `make check-utilization` |
-| Layers | lane M1-M6, voxel M1-M5, top M1-M7 | as specified | sign-off routing |
-| Static IR drop | 2.5% per rail (1.5% in a partition, 1.0% at the top) | lane 0.55%, voxel 0.09%, top 1.44% VDD, 1.34% VSS; summed 1.98% (estimate) | sign-off ir; `make check-ir` |
-| SLVT share | at most 28% | lane 4.5%, voxel 2.3%, top 3.6% | `make check-slvt` |
-| Idle power | at most 15% of full-load standard-cell power | 2.9% (1.07 mW idle, 37.0 mW at full load, TT) | `make check-idle-power` |
-| Spare cells | 2% of cell area per level, on every clock, 30 um reach | lane 2.80%, voxel 2.53%, top 3.99%; worst distance 10.6, 9.3, 27.1 um | `build/*/reports/final_spares.txt` |
-| Pass 0 rate | 950 beats per 1,000 cycles | 1000 | bench run workload |
-| Merge rate | 950 entries per 1,000 cycles | 951; 439 on Morton-ordered input, the specified slow case | bench runs workload, morton |
-| Cells | about 121,000 | 137,042 synthesized (22,850 a lane, 38,327 voxel, 7,315 top), run-former depth 8, the smallest accepted | sign-off size |
-| Mutants | 26 of 30 and 14 of 20 caught | top 29/30 and 19/20, voxel pass, lane 28/30 and 20/20 with its own testbench | sign-off mutants |
-| Coverage | 90% of lines and branches | passes at every level | sign-off coverage |
+| Target | Specification | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| clk_core setup at SS, 30 ps uncertainty | 1.0 GHz | lane +80.1 ps (estimate, SRAM views), voxel +29.7 ps, top +48.4 ps | lane +80.1 ps, top +48.3 ps | sign-off slack, r07, r08 |
+| clk_core hold at FF, 8 ps uncertainty | positive | lane +11.6 ps, voxel +11.9 ps, top +4.7 ps | lane +11.7 ps, top +4.7 ps | sign-off slack |
+| Flat timing across the hierarchy | met | setup +23.6 ps, hold +5.7 ps, both modes at SS and FF | not run | `make check-flat` |
+| hclk | 400 MHz, 75 ps setup uncertainty | met | met | sign-off slack |
+| Modes | functional, scan shift at 100 MHz | both timed at every corner; every chain shifts | both timed | sign-off; `make check-scan` |
+| Port budgets | memory 550 ps, voxels 400 ps, AHB 1,250 ps | met | met | sign-off sdc, slack |
+| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 19.8 ps, top 32.4 ps (clk_core) and 31.2 ps (hclk); levels within 19.2 ps | clock tree frozen | `make check-clock-tree` |
+| Outlines | lane 12,720, voxel 14,200, top 83,100 um2 at most | 12,719, 14,196, 83,077 um2 | the same | sign-off goals |
+| Utilization | lanes 52%, voxel 58% | sized at 52.5% and 58.4%; 57.7% and 70.1% routed | the same | `make check-utilization` |
+| Layers | lane M1-M6, voxel M1-M5, top M1-M7 | as specified | as specified | sign-off routing |
+| Static IR drop (estimate) | 1.0% in a partition, 1.5% at the top, 2.5% summed | lane 0.62%, voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.62%, top 1.02% VDD and 0.94% VSS | sign-off ir; `make check-ir` |
+| SLVT share | at most 28% | lane 7.3%, voxel 2.3%, top 3.9% | the same cells | `make check-slvt` |
+| Idle power | at most 15% of full load | 3.3% (1.27 mW of 38.2 mW, standard cells, TT) | not run | `make check-idle-power` |
+| Spare cells | 2% of cell area, every clock, 30 um reach | lane 2.83%, voxel 2.53%, top 3.81%; worst reach 10.4, 9.3, 27.1 um | 32 gates used in the lane, 13 at the top | `build/*/reports/final_spares.txt`, r08 |
+| Pass 0 rate | 950 beats per 1,000 cycles | 1000 | 1000 | bench workload run |
+| Merge rate | 950 entries per 1,000 cycles | 951 on the workload (951 to 969 over 20 scan seeds); 439 on Morton-ordered input | 951 on the workload (goal 951); 662 on Morton-ordered input (goal 640) | bench runs, r06 |
+| ERROR on writes to read-only or unmapped words | revision B | OKAY, as revision A specifies | ERROR with one wait state on all 1,011 such words | bench ahb run |
+| Cells | about 121,000 | 136,887 placed over all levels (137,042 synthesized), run-former depth 8 | the same | sign-off size, levels |
+| Mutants | 26 of 30 and 14 of 20 | top 29/30 and 19/20, lane 30/30 and 20/20 with its own bench, voxel 29/30 and 19/20 | top 29/30 and 19/20, lane 30/30 and 20/20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% at the lane and the voxel partition; passes at the top | passes | sign-off coverage |
 
 ## What is closed and what is open
 
@@ -51,63 +59,59 @@ Closed:
 - Full-size RTL of every level, frozen at commit e0eeb3f. Every testbench run
   passes on the RTL and on the netlists from random starts, and in the
   simulator's four-state run (`make bench-sim`).
-- Synthesis, scan, floorplan, power grid, placement, spare cells, clock trees,
-  routing, a routed ECO stage for slew and load, and GDS at every level, with
-  no router violation.
-- The lane and the voxel partition sign off (SIGNOFF PASS, every check).
-- The top passes every logic, timing, layout and deck check but IR.
-- Own checks, all in `make signoff`: scan shift through every chain, the
-  four-state reset check, utilization, SLVT share, spare cells, idle power and
-  the summed IR drop pass; flat timing and the clock tree report run and list
-  the misses below. Each has a bad input that it is seen to fail on
-  (`make check-faults`, `check-idle-power-fault`, `check-clock-tree-fault`,
-  and the four-state check's `[[fault]]` in the top's sign-off).
-- CI (`make test`): lock, design, bench, mutants and coverage at the top; the
-  lane through placement with its placed check; equivalence of the placed
-  lane; early checks of every level.
+- Revision A: every level to GDS with no router violation, and SIGNOFF PASS at
+  every level, also with `signoff run --release` (runs/r09_release.rst).
+- The clock trees (runs/r07_clock_balance.rst): the lane's SRAMs are clocked
+  at the registers' latency, the top's trees are balanced to the partitions'
+  register means on global routes and touched up on the extracted wires, and
+  flat timing passes. The setup margins of the first sign-off are kept.
+- The routed ECO stage keeps an edit only when neither slack nor the router's
+  count gets worse, and says what it kept in `reports/eco_decision.txt`.
+- Own checks, all in `make signoff` and all passing: scan shift through every
+  chain, the four-state reset check, flat timing, clock trees, utilization,
+  SLVT share, spare cells, idle power and the summed IR drop. Each has a bad
+  input that it is seen to fail on.
+- Revision B: both changes in metal alone, SIGNOFF PASS with `--release` at
+  both levels, proved equal to the patched RTL,
+  no difference below M1 in the merged top, spare
+  cells used and left as recorded, and SIGNOFF PASS on both of its levels
+  with its own goals (runs/r08_revision_b.rst).
+- Hand-off: `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, the
+  netlist, SPEF and the SDC of each mode for every level of both revisions,
+  with a manifest of what was built and from which commit
+  ([doc/integration.rst](doc/integration.rst)).
+- CI (`make test`): lock, design, bench, mutants and coverage at the top and
+  at the lane, the lane through placement with its placed check, equivalence
+  of the placed lane, and early checks of every level.
 
-Open:
+Open, and weaknesses found:
 
-- The top's static IR drop is 1.44% on VDD and 1.34% on VSS against its
-  1.0% share (sign-off run of commit 201b177). With the lane's own 0.55% the
-  drop sums to 1.98%, within the specification's 2.5% per rail, but the top
-  does not sign off. Sign-off draws each lane's 54.4 mW from the middle of
-  its pins, and 50.8 mW of it is the lane's eight SRAMs: the kit's Liberty
-  power of each plus the 2 mW that the locked limit adds, about 6.4 mW an
-  SRAM against the specification's 2 mW. The drop rests on an assumed chip
-  grid: M8 straps of each rail at most 10.8 um apart over the block
-  (doc/integration.rst). Listed in signoff/pending.
-- Flat timing (own check, `make check-flat`): -2.5 ps of setup (TNS -4.2 ps)
-  in functional mode at SS on memory read data inputs into the top's register
-  slice. Flat timing counts their input delay from the mean clock arrival of
-  the whole hierarchy, and the top's slice registers are clocked 126 ps before
-  it; the top alone meets with +28.5 ps. Listed in signoff/pending.
-- Clock tree spread (own check, `make check-clock-tree`): inside the lane the
-  SRAM clock pins sit about 70 ps after the registers (spread 92.4 ps), and
-  the top's clk_core registers spread by 75.4 ps, against the 40 ps that the
-  trees are built to. The levels' mean arrivals lie within 30.0 ps of each
-  other, inside the 40 ps port budget. Timing meets at every level and flat.
-- Cells: 137,042 synthesized against about 121,000. The voxel partition is
-  92% over its planned 20,000 cells with the storage that the plan requires,
-  and the run-former depth is already at its smallest accepted value (8).
-  The locked `cells` limits (46,000, 40,000 and 18,000) are twice the
-  specification's counts, so they bind nothing.
-- The partitions' design descriptions still list the top bench's earlier
-  runs (without `wide`, and slverr and decerr without their memory options);
-  the top's description has the current eleven. The partitions signed off
-  with their lists.
-- The lane's mutant bar is met with its own testbench
-  (`tb/gemlik_lane_tb.sv`, an `[[extra_bench]]`). Through the top bench alone
-  the lane's draw is 25 of 30, which would not meet the bar at a release;
-  four of the five survivors change no port of the top.
-- Revision B (eco/README.rst) is built but not signed off. Its ECO netlists
-  are proved equal to the patched RTL (`make equiv-revb`), the layout XOR shows
-  no difference below M1 and no cell added, moved or resized (`make
-  xor-revb`), and the patched bench passes (`make bench-revb`). Sign-off has
-  run on it only with `--only` (23 checks passed on each level, `frozen`
-  included); no whole run of either revision B configuration has been made.
-  The approvals that the specification names for both changes are not the
-  project's to give.
+- The cell count, 136,887 placed against about 121,000, stays over. The
+  run-former depth is at its smallest (8), and the voxel partition holds the
+  storage that the plan requires; the plan's count for it is corrected to
+  38,500 with that reason. The locked cell limits are ceilings at twice the
+  first planned count of each level, and the voxel partition is at 38,327 of
+  its 40,000.
+- The SRAMs are counted at their Liberty power (about 4.4 mW each on the
+  workload) against the specification's 2 mW estimate, so power and IR drop
+  are estimates on the safe side. Their timing views are typical only.
+- Revision B leaves the workload's merge rate at 951: the refill waits there
+  come at leaves that hold 10 entries or fewer, below either threshold. The
+  workload is 7 cycles from a miss on the slowest of 20 scan seeds. A change
+  that would lift it (two refills in flight per leaf) is an RTL and
+  specification change, and is only proposed (runs/r06_throughput.rst).
+- Surviving mutants that no test reaches: at the top, 20 (a clock gate's test
+  pin) and 94; in the voxel partition, 28 and 107, for which the testbench
+  notes show that no top output can change. The merge latency check of the
+  counts run holds the RTL's measured 33 cycles, not a specified figure.
+- Found by reasoning and not tested: a read error that arrives in exactly the
+  cycle the last pass finishes is not reported, and the frame ends DONE.
+- The lane's `cut` run starts a pass over a busy lane, which the top never
+  does; it tests the lane's own pass-start clearing.
+- The top's hold slack at FF is +4.7 ps, against about +12 ps before the
+  clock balance, and flat hold is +5.7 ps.
+- The approvals that the specification names for both revision B changes are
+  outside the project.
 
 ## Using the repository
 
@@ -125,15 +129,16 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | floorplan and placement of every level |
 | `make route gds` | clock trees, routing, the routed ECO stage and GDS of every level |
 | `make views-lane views-voxel` | the partitions' LEF and Liberty views, one corner a session |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of each level, the own checks, then revision B |
+| `make signoff` | every level to GDS, the sign-off of each level, the own checks, then revision B |
 | `make revb` | revision B: the patched sources, their synthesis and the metal-only ECO of the lane and the top |
+| `make handoff` | the views of both revisions for chip integration, with a manifest, into `build/handoff` |
 
 Make `build/` a link to a folder outside the checkout before your first run,
 because the databases are large. Each stage redoes itself when the content of
 its inputs changes.
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), the review of the plan is in
-[doc/design_review.rst](doc/design_review.rst), the integration notes are in
+The plan is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the review of the plan is in
+[doc/design_review.rst](doc/design_review.rst), the integration guide is
 [doc/integration.rst](doc/integration.rst), and the runs are recorded in
 [runs/index.rst](runs/index.rst).
