@@ -1,22 +1,47 @@
 # Whole sign-off
-# Every level is built from its sources, judged in every mode by the sign-off
-# command one level at a time, and then the project's own checks run. A level
-# that fails does not stop the rest, so one run lists every miss.
+# Every level of every revision is built from its sources and judged in every mode
+# by the sign-off command, and the project's own checks run. A level that fails
+# does not stop the rest, so one run lists every miss.
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_RECORD),--record) -j $(SIGNOFF_JOBS)
 
-.PHONY: signoff-revb signoff signoff-build signoff-lane signoff-voxel signoff-top signoff-own check-utilization check-spares
+# The whole run is a graph of make targets within SIGNOFF_CORES. Each target names
+# the cores that it keeps busy and the targets that it waits for. The partitions are
+# built and judged side by side, the top after both, and a revision's partition run
+# goes beside a top run; no two top runs share the machine. The order of the list is
+# the order in which ready targets start, longest path first.
+SIGNOFF_CORES ?= 14
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_GRAPH := \
+  build-voxel@4 build-lane@4 \
+  build-top@4:build-lane,build-voxel \
+  signoff-voxel@6:build-voxel signoff-lane@6:build-lane \
+  revb-lane@4:build-lane \
+  signoff-top@8:build-top,signoff-lane,signoff-voxel \
+  revb-top@4:build-top,revb-lane \
+  signoff-lane-revb@6:revb-lane \
+  signoff-vms-revb@8:revb-top,signoff-lane-revb,signoff-voxel \
+  checks-revb@4:revb-top \
+  signoff-own@4:signoff-top
+
+.PHONY: signoff signoff-revb build-lane build-voxel build-top signoff-lane signoff-voxel signoff-top signoff-own \
+  signoff-lane-revb signoff-vms-revb checks-revb check-utilization check-spares
 
 signoff:
-	$(PYTHON) scripts/run_checks.py signoff-build signoff-lane signoff-voxel signoff-top signoff-own \
-	  signoff-revb
+	$(PYTHON) scripts/run_checks.py --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS) $(SIGNOFF_GRAPH)
 
-# Layouts, GDS and partition views of every level, and the top's feed points
-signoff-build:
-	$(MAKE) --no-print-directory gds views-lane views-voxel build/top/power_sources.toml
+# Layouts, GDS and views of each level, and the top's feed points
+build-lane:
+	$(MAKE) --no-print-directory gds-lane views-lane
+
+build-voxel:
+	$(MAKE) --no-print-directory gds-voxel views-voxel
+
+build-top:
+	$(MAKE) --no-print-directory gds-top build/top/power_sources.toml
 
 # The top reads each partition's report, so the partitions go first.
 signoff-lane:
@@ -48,7 +73,14 @@ check-spares: $(foreach level,$(LEVELS),build/$(level)/reports/final_spares.txt)
 
 # Revision B: the metal-only ECO on the routed databases, its own sign-off of the lane
 # and the top, and its checks
-signoff-revb:
+checks-revb:
 	$(PYTHON) scripts/run_checks.py revb bench-revb equiv-revb xor-revb xor-revb-fault equiv-revb-fault
+
+signoff-lane-revb:
 	$(SIGNOFF_RUN) signoff/gemlik_lane_revb.toml
+
+signoff-vms-revb:
 	$(SIGNOFF_RUN) signoff/gemlik_vms_revb.toml
+
+signoff-revb:
+	$(PYTHON) scripts/run_checks.py checks-revb signoff-lane-revb signoff-vms-revb

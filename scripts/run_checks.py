@@ -1,14 +1,35 @@
 #!/usr/bin/env python3
-"""Run make targets in order and close with a pass and fail count."""
+"""Run make targets and close with a pass and fail count.
+
+In order:   run_checks.py TARGET...
+As a graph: run_checks.py --cores N --logs DIR TARGET@CORES[:AFTER,...]...
+
+In graph mode a target starts once every target that it names after ':' has
+ended, passed or failed, and while the cores of the running targets leave room
+for its own. A failed target does not stop the rest, so one run lists every
+miss. Each target's output goes to DIR/TARGET.log, and DIR/times.txt gets the
+start, end and wall time of each.
+"""
+import argparse
 import subprocess
 import sys
 import time
+from pathlib import Path
 
 
-def main():
-    targets = sys.argv[1:]
-    if not targets:
-        sys.exit("usage: run_checks.py TARGET...")
+def parse_target(text):
+    name, _, after = text.partition(":")
+    name, _, cores = name.partition("@")
+    if not name:
+        sys.exit(f"run_checks.py: no target in '{text}'")
+    try:
+        cores = int(cores) if cores else 1
+    except ValueError:
+        sys.exit(f"run_checks.py: bad core count in '{text}'")
+    return name, cores, [item for item in after.split(",") if item]
+
+
+def run_in_order(targets):
     passed = []
     failed = []
     for target in targets:
@@ -22,6 +43,79 @@ def main():
         else:
             failed.append(target)
             print(f"check: {target} FAILED (exit {result.returncode}) after {seconds:.0f} s", flush=True)
+    return passed, failed
+
+
+def run_graph(specs, cores, logs):
+    names = [name for name, _, _ in specs]
+    if len(set(names)) != len(names):
+        sys.exit("run_checks.py: a target is named twice")
+    for name, need, after in specs:
+        for item in after:
+            if item not in names:
+                sys.exit(f"run_checks.py: {name} waits for {item}, which is not in the run")
+        if need > cores:
+            sys.exit(f"run_checks.py: {name} needs {need} cores of {cores}")
+    logs.mkdir(parents=True, exist_ok=True)
+    times = open(logs / "times.txt", "w")
+    times.write("target\tcores\tstart_s\tend_s\twall_s\tresult\n")
+    began = time.time()
+    waiting = list(specs)
+    running = {}
+    ended = {}
+    while waiting or running:
+        used = sum(job[1] for job in running.values())
+        for spec in list(waiting):
+            name, need, after = spec
+            if all(item in ended for item in after) and used + need <= cores:
+                log = open(logs / f"{name}.log", "w")
+                process = subprocess.Popen(["make", "--no-print-directory", name], stdout=log,
+                                           stderr=subprocess.STDOUT)
+                running[name] = (process, need, time.time(), log)
+                used += need
+                waiting.remove(spec)
+                print(f"check: make {name} started on {need} cores, {used} of {cores} in use", flush=True)
+        if not running:
+            stuck = ", ".join(name for name, _, _ in waiting)
+            sys.exit(f"run_checks.py: nothing can start: {stuck}")
+        time.sleep(2)
+        for name, (process, need, start, log) in list(running.items()):
+            code = process.poll()
+            if code is None:
+                continue
+            log.close()
+            end = time.time()
+            result = "passed" if code == 0 else f"FAILED (exit {code})"
+            ended[name] = code
+            del running[name]
+            times.write(f"{name}\t{need}\t{start - began:.0f}\t{end - began:.0f}\t{end - start:.0f}\t{result}\n")
+            times.flush()
+            print(f"check: {name} {result} in {end - start:.0f} s, log {logs / (name + '.log')}", flush=True)
+            if code != 0:
+                tail = (logs / f"{name}.log").read_text(errors="replace").splitlines()[-15:]
+                for line in tail:
+                    print(f"  {name}: {line}", flush=True)
+    total = time.time() - began
+    times.write(f"all\t{cores}\t0\t{total:.0f}\t{total:.0f}\t-\n")
+    times.close()
+    print(f"check: whole run took {total:.0f} s", flush=True)
+    passed = [name for name in names if ended[name] == 0]
+    failed = [name for name in names if ended[name] != 0]
+    return passed, failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--cores", type=int, help="run as a graph within this many cores")
+    parser.add_argument("--logs", type=Path, help="folder of the graph's logs and times")
+    parser.add_argument("targets", nargs="+")
+    args = parser.parse_args()
+    if args.cores is None:
+        passed, failed = run_in_order(args.targets)
+    else:
+        if args.logs is None:
+            sys.exit("run_checks.py: --cores needs --logs")
+        passed, failed = run_graph([parse_target(text) for text in args.targets], args.cores, args.logs)
     for target in failed:
         print(f"failed: {target}")
     print(f"{len(passed)} passed, {len(failed)} failed")
