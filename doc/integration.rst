@@ -22,9 +22,9 @@ sizes, floorplan and port budgets are derived in :doc:`plan`.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both revisions into
-``build/handoff/<revision>/<level>/``, where the revision is ``reva`` or
-``revb`` and the level is ``top``, ``lane`` or ``voxel``. The top's views are
+``make handoff`` collects the views of every revision into
+``build/handoff/<revision>/<level>/``, where the revision is ``reva``, ``revb``
+or ``revc`` and the level is ``top``, ``lane`` or ``voxel``. The top's views are
 those you integrate. The partitions' views come with them for flat timing and
 for checks inside the partitions. Every level has the same set of files:
 
@@ -111,15 +111,24 @@ them first:
 
    make gds views-lane views-voxel   # revision A
    make revb                         # revision B
-   make handoff                      # both, into build/handoff
+   make revc                         # revision C
+   make handoff                      # all three, into build/handoff
 
-Give ``HANDOFF_DIR`` to write elsewhere. The run stops with a message when an
-input is missing, when a view is older than its level's database, when the
-top's GDS is older than a partition's GDS, and when a layout was built from a
-partition or a revision A database that has changed since. ``HANDOFF_STALE=note``
-hands such a level off as it is, and the manifest then lists it under
-``stale`` with each fault. ``make handoff-fault`` shows the run stop on a
-missing level, on an old view and on a lost file.
+The routed folder of each level, the partition views that each top is timed
+with and the levels that a revision takes unchanged from another are listed in
+``flow/handoff/revisions.txt``. Give ``HANDOFF_DIR`` to write elsewhere and
+``HANDOFF_REVISIONS`` to hand off fewer revisions (for example ``"reva revb"``).
+A revision that takes a level from another one needs that one as well.
+
+The run stops with a message that names the file when an input is missing. It
+also stops when a partition view or database that a layout was built on has
+changed since, as recorded in the flow's stamps of the top's floorplan and of
+each revision's change. ``HANDOFF_STALE=note`` hands such a level off as it is,
+and the manifest then lists it under ``stale`` with each fault. Each copy and
+each session is redone only when the content of its inputs has changed, so a
+second run copies nothing and starts no session. ``make handoff-fault`` shows
+the run stop on missing levels, on a view that the top was not laid out on and
+on a lost file.
 
 Supply
 ------

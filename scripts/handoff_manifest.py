@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off input check and manifest."""
+"""Hand-off manifest."""
 import argparse
 import hashlib
 import json
@@ -35,48 +35,10 @@ def read_stamp(path):
     return entries
 
 
-def check(args):
-    missing = [name for name in args.inputs if not Path(name).is_file()]
-    if missing:
-        for name in missing:
-            print(f"handoff: {args.name}: {name} is missing")
-        sys.exit(f"handoff: build {args.name} first ({args.hint}); the hand-off builds no layout")
-    print(f"handoff: {args.name}: {len(args.inputs)} inputs present")
-
-    # Find views older than their database
-    faults = []
-    for name, reference in args.not_older:
-        if os.stat(reference).st_mtime_ns > os.stat(name).st_mtime_ns:
-            faults.append(f"{name} is older than {reference}")
-
-    # Find layouts built from inputs that have changed since
-    for stamp, prefix in args.stamp:
-        for name, digest in read_stamp(stamp).items():
-            if not name.startswith(prefix):
-                continue
-            if not Path(name).is_file():
-                faults.append(f"{name}, recorded in {stamp}, is gone")
-            elif sha256(name) != digest:
-                faults.append(f"{name} has changed since {stamp} was written")
-
-    notes = Path(args.notes)
-    notes.unlink(missing_ok=True)
-    if not faults:
-        print(f"handoff: {args.name}: views and layouts agree")
-        return
-    for fault in faults:
-        print(f"handoff: {args.name}: {fault}")
-    if args.stale == "stop":
-        sys.exit(f"handoff: rebuild {args.name} ({args.hint}), or give HANDOFF_STALE=note "
-                 "to hand it off as it is, with these faults in the manifest")
-    notes.write_text("".join(fault + "\n" for fault in faults))
-    print(f"handoff: {args.name}: handed off as it is, with {plural(len(faults), 'fault')} noted")
-
-
 def git_state():
     try:
         commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True)
-        status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+        status = subprocess.run(["git", "--no-optional-locks", "status", "--porcelain", "--untracked-files=no"],
                                 capture_output=True, text=True, check=True)
     except (OSError, subprocess.CalledProcessError) as error:
         fail(f"no git commit to record: {error}")
@@ -216,30 +178,15 @@ def write(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    commands = parser.add_subparsers(dest="command", required=True)
-
-    checker = commands.add_parser("check", help="stop on a missing or stale input of one level")
-    checker.add_argument("--name", required=True, help="revision and level, such as reva/lane")
-    checker.add_argument("--hint", required=True, help="the make targets that build the inputs")
-    checker.add_argument("--inputs", nargs="+", required=True)
-    checker.add_argument("--not-older", nargs=2, action="append", default=[], metavar=("FILE", "DATABASE"))
-    checker.add_argument("--stamp", nargs=2, action="append", default=[], metavar=("STAMP", "PREFIX"),
-                         help="a flow stamp whose entries under PREFIX must still hold")
-    checker.add_argument("--stale", choices=["stop", "note"], default="stop")
-    checker.add_argument("--notes", required=True, help="where the faults go with --stale note")
-
-    writer = commands.add_parser("write", help="write the manifest of a hand-off folder")
-    writer.add_argument("--dir", required=True)
-    writer.add_argument("--out", required=True)
-    writer.add_argument("--corners", nargs="+", required=True)
-    writer.add_argument("--modes", nargs="+", required=True)
-    writer.add_argument("--rc-rules", required=True)
-    writer.add_argument("--level", nargs=3, action="append", required=True, metavar=("LEVEL", "DESIGN", "STAMP"))
-    writer.add_argument("--copy", nargs=2, action="append", default=[], metavar=("FILE", "SOURCE"))
-    writer.add_argument("--same", nargs=2, action="append", default=[], metavar=("LEVEL", "LEVEL"))
-
-    args = parser.parse_args()
-    check(args) if args.command == "check" else write(args)
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--rc-rules", required=True)
+    parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("LEVEL", "DESIGN", "STAMP"))
+    parser.add_argument("--copy", nargs=2, action="append", default=[], metavar=("FILE", "SOURCE"))
+    parser.add_argument("--same", nargs=2, action="append", default=[], metavar=("LEVEL", "LEVEL"))
+    write(parser.parse_args())
 
 
 if __name__ == "__main__":
