@@ -305,6 +305,16 @@ the stream is closed by a voxel whose count is zero, with ``vox_tlast``. The
 frame then ends with ERROR and CODE 2 (SLVERR) or 3 (DECERR), whichever came
 first, and the failed bit of ``IRQ_PENDING``. A new START may follow at once.
 
+The last pass can still have reads open after its last voxel, since a quad read
+fetches whole quads and the beats of a partly filled quad carry no entry.
+Revision C ends the last pass only once every read of it has answered: an error
+in a beat that arrives after the last voxel was accepted ends the frame with
+ERROR and its CODE as above, and the stream, which has already ended on its
+last voxel, is not closed a second time. Revisions A and B end the last pass as
+soon as the last voxel has been accepted. An error in an R beat that arrives in
+that cycle or after it is dropped there, and the frame ends with DONE (erratum
+E1); the beat is still taken, so no read is left open when BUSY falls.
+
 Resets
 ~~~~~~
 

@@ -25,10 +25,16 @@ SIGNOFF_GRAPH := \
   signoff-lane-revb@6:revb-lane \
   signoff-vms-revb@8:revb-top,signoff-lane-revb,signoff-voxel \
   checks-revb@4:revb-top \
+  revc-voxel@4:build-voxel \
+  signoff-voxel-revc@6:revc-voxel \
+  revc-top@4:revb-top,revc-voxel \
+  signoff-vms-revc@8:revc-top,signoff-lane-revb,signoff-voxel-revc,signoff-vms-revb \
+  checks-revc@4:revc-top \
   signoff-own@4:signoff-top
 
 .PHONY: signoff signoff-revb build-lane build-voxel build-top signoff-lane signoff-voxel signoff-top signoff-own \
-  signoff-lane-revb signoff-vms-revb checks-revb check-utilization check-spares
+  signoff-lane-revb signoff-vms-revb checks-revb signoff-revc signoff-voxel-revc signoff-vms-revc checks-revc \
+  check-utilization check-spares
 
 signoff:
 	$(PYTHON) scripts/run_checks.py --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS) $(SIGNOFF_GRAPH)
@@ -84,3 +90,17 @@ signoff-vms-revb:
 
 signoff-revb:
 	$(PYTHON) scripts/run_checks.py checks-revb signoff-lane-revb signoff-vms-revb
+
+# Revision C: the metal-only ECO of the voxel partition on revision B, the top's GDS
+# merged again, its own sign-off of the partition and the top, and its checks
+checks-revc:
+	$(PYTHON) scripts/run_checks.py revc bench-revc synth-revc-voxel equiv-revc equiv-revc-fault xor-revc eco-fault-revc
+
+signoff-voxel-revc:
+	$(SIGNOFF_RUN) signoff/gemlik_voxel_revc.toml
+
+signoff-vms-revc:
+	$(SIGNOFF_RUN) signoff/gemlik_vms_revc.toml
+
+signoff-revc:
+	$(PYTHON) scripts/run_checks.py checks-revc signoff-voxel-revc signoff-vms-revc

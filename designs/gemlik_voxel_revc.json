@@ -1,0 +1,91 @@
+{
+  "top": "gemlik_voxel",
+  "files": [
+    "build/revc/src/rtl/gemlik_pkg.sv",
+    "build/revc/src/rtl/gemlik_clock_gate.sv",
+    "build/revc/src/rtl/lane_merge_node.sv",
+    "build/revc/src/rtl/voxel_skid.sv",
+    "build/revc/src/rtl/voxel_root_merge.sv",
+    "build/revc/src/rtl/voxel_accumulate.sv",
+    "build/revc/src/rtl/voxel_divider.sv",
+    "build/revc/src/rtl/voxel_refill.sv",
+    "build/revc/src/rtl/voxel_writeback.sv",
+    "build/revc/src/rtl/gemlik_voxel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gemlik_vms_tb",
+    "files": [
+      "build/revc/src/rtl/sram_1r1w_128x64.sv",
+      "build/revc/src/rtl/lane_quantizer.sv",
+      "build/revc/src/rtl/lane_run_former.sv",
+      "build/revc/src/rtl/lane_leaf.sv",
+      "build/revc/src/rtl/lane_merge_tree.sv",
+      "build/revc/src/rtl/gemlik_lane.sv",
+      "build/revc/src/rtl/top_sync.sv",
+      "build/revc/src/rtl/top_reset_sync.sv",
+      "build/revc/src/rtl/top_ahb_regs.sv",
+      "build/revc/src/rtl/top_cdc.sv",
+      "build/revc/src/rtl/top_sequencer.sv",
+      "build/revc/src/rtl/top_mem_slice.sv",
+      "build/revc/src/rtl/top_vox_slice.sv",
+      "build/revc/src/rtl/gemlik_vms.sv",
+      "build/revc/src/tb/gemlik_tb_memory.sv",
+      "build/revc/src/tb/gemlik_tb_traffic.sv",
+      "build/revc/src/tb/gemlik_tb_voxel_sink.sv",
+      "build/revc/src/tb/gemlik_tb_ahb_manager.sv",
+      "build/revc/src/tb/gemlik_vms_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=morton",
+      "+test=counts",
+      "+test=slverr +inject_resp=slverr +wready_pct=40",
+      "+test=decerr +inject_resp=decerr +wready_pct=40 +mem_reorder=2",
+      "+test=core_reset",
+      "+test=hclk_reset",
+      "+test=stalls +mem_reorder=2 +arready_pct=60 +awready_pct=50 +wready_pct=70 +arready_hold=40 +arready_every=700 +vox_pct=60 +vox_hold=300 +vox_every=2500",
+      "+test=ahb",
+      "+test=boundary +mem_reorder=1",
+      "+test=wide +mem_reorder=2",
+      "+test=pass_end"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_voxel"
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/revc/src/model/gemlik_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/revc.mk",
+    "sdc": [
+      "constraints/gemlik_voxel_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
