@@ -130,3 +130,115 @@ run that covers it. A second review of the plan added cases N1 to N5.
      - START during core reset, and a core reset during a handshake or frame,
        end with ERROR code 4 and ``irq``.
      - run ``core_reset``
+
+Surviving mutants
+-----------------
+
+The mutation check of the sign-off leaves four mutants alive, 20 and 94 drawn
+at the top and 28 and 107 drawn in the voxel partition. Each row gives the
+changed expression and either the reason why no run of the top can tell the
+mutant from the design, or the stimulus that would. Signal names are those of
+the RTL, and a cycle is a ``clk_core`` cycle, so you can check every row
+against the source. A throwaway bench, not kept in the repository, also ran
+each mutated top beside the unchanged top on the same input pins through the
+eleven testbench runs of revision A, comparing every top output in every
+cycle: mutants 94, 28 and 107 changed no top output, and mutant 20 changed only
+the pins that its row names. No test is written for mutant 20, since the only
+pins that it changes carry a payload that AXI leaves undefined while its valid
+is low, and its other effect, a clock that runs between frames, is a power
+figure that ``make check-idle-power`` measures on the design, not on mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 22 48
+
+   * - Mutant
+     - Level
+     - Line
+     - Change
+     - Argument, or the stimulus that reaches it
+   * - 20
+     - top
+     - ``gemlik_clock_gate`` line 10, in ``u_voxel.u_clock_gate``
+     - The ``SE`` pin of the gate cell is stuck at 1, so the voxel partition
+       is clocked on every edge, as if its ``test_mode`` alone were 1.
+     - Reachable, on payload pins alone. The mutant differs only while the
+       partition's ``clock_enable`` is 0, which is from the end of the
+       sequencer's wake or reset state to the next START. The partition
+       enters that gap from its reset state with every transfer closed,
+       because a failed pass reports done only with ``reads_open`` and
+       ``writes_open`` at 0 and the drain state otherwise waits for
+       ``voxel_idle``. The lanes and the top's slices are gated too, so every
+       handshake input stays idle and the extra edges change no valid,
+       counter or pointer. They do load data registers from held inputs,
+       among them ``kind_q``, ``last_q`` and the payload registers of the
+       partition's skid slices. The top's slice gate takes
+       ``partition_clk_en`` directly, a cycle ahead of the partition's gate,
+       so when the next frame or a core reset restarts the clocks, the top's
+       memory slice copies that payload at once. For up to three cycles
+       ``mem_wdata``, ``mem_wstrb`` and at times ``mem_awlen`` then differ,
+       with ``mem_wvalid`` and ``mem_awvalid`` low. A run of two frames (the
+       ``counts`` run has several) kills it with a check that these pins keep
+       their values from the previous frame's ``irq`` for three cycles after
+       the sequencer leaves its idle state. AXI leaves a payload undefined
+       while its valid is low, so that check tests no requirement.
+   * - 94
+     - top
+     - ``voxel_refill`` line 419
+     - ``!serve_read`` is stuck at 1 in ``serve_valid && !serve_read``, so
+       ``serve_block`` and ``serve_rest`` reload from the leaf table in every
+       cycle of ``serve_valid`` instead of the first.
+     - Unobservable. Both registers are used only in the cycle of
+       ``serve_take``, and the entries that the mutant reloads from,
+       ``leaf_block`` and ``leaf_rest`` at ``serve_leaf``, do not change
+       between the first cycle of the serve and its take. ``serve_leaf``
+       changes only on ``serve_pick_now``, and a load cycle follows that in
+       both designs. The entry of leaf i is written only by the take of leaf
+       i or by the group walk at ``walk_leaf`` = i. A group starts only with
+       ``serve_valid`` low and every ``leaf_fetching`` bit clear, and a leaf
+       is picked only after a lane request that found its ``leaf_fetching``
+       bit set, which the walk sets as it passes the leaf. A lane leaf holds
+       one request until the ``in_last`` entry of its refill arrives, which
+       is after the take. A picked leaf has therefore been walked already in
+       the current group, and its entry is next written by its own take.
+       After an error the walk and the take both stop, and the table holds.
+   * - 28
+     - voxel partition
+     - ``voxel_refill`` line 680
+     - ``failed`` is stuck at 0 in ``!failed``, so ``read_idle`` becomes
+       ``reads_open == 0 && lanes_empty && !fetch_valid`` and stays 0 while a
+       failed pass holds ``fetch_valid``.
+     - Unobservable. ``read_idle`` leaves the partition only through
+       ``voxel_idle``, which the sequencer reads in its settle state and, with
+       ``frame_code`` at 0, in its drain state. The designs differ only when
+       ``failed`` and ``fetch_valid`` are both 1. A pass that fails before it
+       finishes reports SLVERR or DECERR, and the sequencer then drains with a
+       nonzero ``frame_code`` and ignores ``voxel_idle``. An error taken in
+       the cycle in which the pass finishes sets ``failed`` after an OKAY
+       status in revisions A and B (erratum E1), but ``fetch_valid`` is 0 by
+       then. A pass other than the last
+       finishes only with ``fetch_valid`` at 0. The last pass finishes when
+       its last voxel is taken, which needs every entry, and only the padding
+       beats of a quad read carry none. When a quad read is split at 4 KB,
+       its second burst enters the partition's AR slice at most a cycle after
+       the first burst leaves it, long before the first burst's data can
+       return. The limit of 32 open reads cannot hold it back, because a
+       frame whose last pass is pass 1 has at most 8 quads. After the finish
+       ``fetch_valid`` stays 0, because every load needs ``active`` or
+       ``pass_start``.
+   * - 107
+     - voxel partition
+     - ``voxel_accumulate`` line 104
+     - ``rst_n`` is stuck at 1 in ``!rst_n``, so the accumulator's
+       ``out_valid`` loses its reset and is cleared by ``flush`` alone.
+     - Unobservable. Every reset of the partition has at least two clocked
+       edges with ``reset_n`` low, eight at the end of a frame and at least
+       two after a core reset, because the reset synchronizer releases on its
+       second edge and the sequencer holds ``partition_clk_en`` at 1 while it
+       is reset. After the first such edge ``last_q``, ``close_pending`` and
+       the divider's ``spare_valid`` are 0, so ``take``, ``emit_voxel`` and
+       ``emit_close`` are 0 and ``out_ready`` is 1. The second edge then
+       clears ``out_valid`` through its ``out_ready`` branch. In between,
+       ``out_valid`` feeds only registers held in reset and ``out_free``,
+       which is 1 in both designs. Both designs leave every reset in the same
+       state.

@@ -529,6 +529,65 @@ trip of about 120 cycles, about 0.13 entries a cycle. A run that wins for a
 long stretch therefore slows the merge. Input already in Morton order is this
 slow case, and the testbench measures it.
 
+First voxel latency
+~~~~~~~~~~~~~~~~~~~
+
+A frame of one to four points with distinct codes, one point in each lane
+from lane 0 on, has a single quad, and pass 1 is its last pass. Its first
+voxel is taken on the stream exactly 33 cycles after the memory port takes
+the R beat that carries the last lane's point, with ``vox_tready`` held high.
+Both transfers are counted at the ``clk_core`` edge that takes them. The path
+is a chain of registers with no wait:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register on the path
+     - Cycles
+   * - top memory slice, R channel
+     - 1
+   * - voxel partition R slice
+     - 1
+   * - steer register
+     - 1
+   * - lane buffer, which drives ``in_valid``
+     - 1
+   * - lane input register
+     - 1
+   * - leaf head FIFO, through the bypass of the empty ring
+     - 1
+   * - lane merge tree, three node levels
+     - 3
+   * - lane output register
+     - 1
+   * - voxel partition lane input register
+     - 1
+   * - lane FIFO head register of the root merge
+     - 1
+   * - root merge, pair node and root node
+     - 2
+   * - accumulator register, which opens the voxel
+     - 1
+   * - accumulator output register, loaded as the next token closes the voxel
+     - 1
+   * - divider, 15 quotient stages
+     - 15
+   * - stream register
+     - 1
+   * - top voxel slice
+     - 1
+   * - Total
+     - 33
+
+The run former and the leaf SRAM are not on this path, because pass 1
+entries go straight to the leaves and an entry for an empty leaf bypasses the
+ring. The run lengths reach the leaves, and the marks of empty leaves and
+lanes reach the merge nodes, before the data, so only the last lane's entry
+decides when the root merge first pushes. The root hands over the next
+token, a second entry or the end of group mark, one cycle after the first. A
+first voxel that holds several points closes later. The ``counts`` run of the
+testbench holds the design to this figure.
+
 Cells and area
 --------------
 
