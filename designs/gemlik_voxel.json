@@ -64,7 +64,8 @@
       "+test=stalls +mem_reorder=2 +arready_pct=60 +awready_pct=50 +wready_pct=70 +arready_hold=40 +arready_every=700 +vox_pct=60 +vox_hold=300 +vox_every=2500",
       "+test=ahb",
       "+test=boundary +mem_reorder=1",
-      "+test=wide +mem_reorder=2"
+      "+test=wide +mem_reorder=2",
+      "+test=pass_end"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_voxel"

@@ -99,6 +99,23 @@ module gemlik_tb_memory (
   int         responses_in_pass;
   logic [7:0] counted_pass;
 
+  // first read of a pass, answered early
+  logic        quick_armed;
+  logic [39:0] quick_base;
+  logic [39:0] quick_limit;
+  int          quick_latency;
+  logic [1:0]  quick_resp;
+  int          quick_serial;
+
+  // R beats and B responses given in each pass
+  int          pass_beats [8];
+  int          pass_responses [8];
+
+  // A run that goes on after a failed case keeps its faults here instead of stopping.
+  logic        keep_going;
+  int          faults;
+  string       first_fault;
+
   initial begin
     read_serial = 0;
     active_serial = -1;
@@ -114,6 +131,16 @@ module gemlik_tb_memory (
     read_beats_in_pass = 0;
     responses_in_pass = 0;
     counted_pass = 8'hFF;
+    quick_armed = 1'b0;
+    quick_base = '0;
+    quick_limit = '0;
+    quick_latency = 0;
+    quick_resp = 2'b00;
+    quick_serial = -1;
+    keep_going = 1'b0;
+    faults = 0;
+    first_fault = "";
+    clear_counts();
     void'($value$plusargs("mem_reorder=%d", reorder));
     void'($value$plusargs("arready_pct=%d", arready_percent));
     void'($value$plusargs("arready_hold=%d", arready_hold));
@@ -129,6 +156,16 @@ module gemlik_tb_memory (
   end
 
   task automatic fail(input string reason);
+    if (keep_going) begin
+      if (faults == 0) begin
+        first_fault = {"memory: ", reason};
+      end
+      faults++;
+      if (faults <= 4) begin
+        $display("memory: check failed: %s", reason);
+      end
+      return;
+    end
     $display("BENCH FAIL memory: %s", reason);
     $fatal(1, "memory: %s", reason);
   endtask
@@ -161,8 +198,16 @@ module gemlik_tb_memory (
     return poison(beat);
   endfunction
 
+  task automatic clear_counts();
+    for (int pass = 0; pass < 8; pass++) begin
+      pass_beats[pass] = 0;
+      pass_responses[pass] = 0;
+    end
+  endtask
+
   task automatic clear();
     storage.delete();
+    clear_counts();
   endtask
 
   task automatic load_points(input logic [39:0] base, input logic [63:0] words [$]);
@@ -205,11 +250,35 @@ module gemlik_tb_memory (
     inject_held = hold;
   endtask
 
+  // Answer the first read of a pass after latency cycles, its first beat with resp. The
+  // pass is told by its source buffer, because the pass index follows the read by a cycle.
+  task automatic arm_quick(input logic [39:0] base, input logic [39:0] limit, input int latency,
+                           input logic [1:0] resp);
+    quick_armed = 1'b1;
+    quick_base = base;
+    quick_limit = limit;
+    quick_latency = latency;
+    quick_resp = resp;
+    quick_serial = -1;
+    injected = 1'b0;
+  endtask
+
   task automatic disarm_error();
     inject_armed = 1'b0;
     inject_held = 1'b0;
     injected = 1'b0;
+    quick_armed = 1'b0;
+    quick_serial = -1;
   endtask
+
+  // count what is still owed to the design
+  function automatic int reads_outstanding();
+    return reads.size();
+  endfunction
+
+  function automatic int writes_outstanding();
+    return writes.size() + early_beats.size() + responses.size();
+  endfunction
 
   function automatic logic read_error_due();
     return inject_armed && inject_on_read && int'(pass_index) == inject_pass
@@ -330,6 +399,11 @@ module gemlik_tb_memory (
         burst.beats = int'(arlen) + 1;
         burst.sent = 0;
         burst.ready = longint'(cycle) + longint'(READ_LATENCY);
+        if (quick_armed && araddr >= quick_base && araddr < quick_limit) begin
+          burst.ready = longint'(cycle) + longint'(quick_latency);
+          quick_serial = burst.serial;
+          quick_armed = 1'b0;
+        end
         reads.push_back(burst);
       end
       if (awvalid && awready) begin
@@ -382,6 +456,14 @@ module gemlik_tb_memory (
             inject_armed = 1'b0;
             injected = 1'b1;
           end
+          if (reads[chosen].serial == quick_serial && reads[chosen].sent == 0) begin
+            resp = quick_resp;
+            quick_serial = -1;
+            injected = 1'b1;
+          end
+          if (pass_index < 8'd8) begin
+            pass_beats[pass_index[2:0]] = read_beats_in_pass;
+          end
           presented_serial = reads[chosen].serial;
           rvalid <= 1'b1;
           rid <= reads[chosen].id;
@@ -406,6 +488,9 @@ module gemlik_tb_memory (
             resp = inject_resp;
             inject_armed = 1'b0;
             injected = 1'b1;
+          end
+          if (pass_index < 8'd8) begin
+            pass_responses[pass_index[2:0]] = responses_in_pass;
           end
           bvalid <= 1'b1;
           bresp <= resp;

@@ -140,6 +140,11 @@ module gemlik_tb_traffic
 
   logic        error_found;
 
+  // A run that goes on after a failed case keeps its faults here instead of stopping.
+  logic        keep_going;
+  int          faults;
+  string       first_fault;
+
   // Register the pass and the error so that the memory and the sink see them from the next edge on.
   always @(posedge clk) begin
     pass_index <= (read_pass < 0) ? 8'hFF : 8'(read_pass);
@@ -150,6 +155,9 @@ module gemlik_tb_traffic
 
   initial begin
     trace = $test$plusargs("trace_axi");
+    keep_going = 1'b0;
+    faults = 0;
+    first_fault = "";
     frame_active = 1'b0;
     reset_seen = 1'b0;
     reset_edges = 0;
@@ -159,6 +167,16 @@ module gemlik_tb_traffic
   end
 
   task automatic fail(input string reason);
+    if (keep_going) begin
+      if (faults == 0) begin
+        first_fault = {"traffic: ", reason};
+      end
+      faults++;
+      if (faults <= 4) begin
+        $display("traffic: check failed: %s", reason);
+      end
+      return;
+    end
     $display("BENCH FAIL traffic: %s", reason);
     $fatal(1, "traffic: %s", reason);
   endtask

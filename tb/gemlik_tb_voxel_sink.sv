@@ -38,6 +38,17 @@ module gemlik_tb_voxel_sink (
   longint       last_cycle;
   longint       count_sum;
 
+  // every voxel taken in the frame, for a caller that judges the stream itself
+  logic [127:0] taken_data [$];
+  logic         taken_last [$];
+  logic         record_only;
+  int           stop_at;
+
+  // A run that goes on after a failed case keeps its faults here instead of stopping.
+  logic         keep_going;
+  int           faults;
+  string        first_fault;
+
   // previous edge
   logic         reset_seen;
   int           reset_edges;
@@ -53,6 +64,9 @@ module gemlik_tb_voxel_sink (
     ready_every = 0;
     ready_held = 1'b0;
     random_state = 32'h8765_4321;
+    keep_going = 1'b0;
+    faults = 0;
+    first_fault = "";
     frame_active = 1'b0;
     reset_seen = 1'b0;
     reset_edges = 0;
@@ -70,6 +84,16 @@ module gemlik_tb_voxel_sink (
   end
 
   task automatic fail(input string reason);
+    if (keep_going) begin
+      if (faults == 0) begin
+        first_fault = {"sink: ", reason};
+      end
+      faults++;
+      if (faults <= 4) begin
+        $display("sink: check failed: %s", reason);
+      end
+      return;
+    end
     $display("BENCH FAIL sink: %s", reason);
     $fatal(1, "sink: %s", reason);
   endtask
@@ -92,6 +116,10 @@ module gemlik_tb_voxel_sink (
     first_cycle = 0;
     last_cycle = 0;
     count_sum = 0;
+    taken_data.delete();
+    taken_last.delete();
+    record_only = 1'b0;
+    stop_at = -1;
   endtask
 
   task automatic begin_frame(input string name, input logic [127:0] voxels [$]);
@@ -105,6 +133,17 @@ module gemlik_tb_voxel_sink (
   // Hold tready low until released, whatever the back-pressure settings.
   task automatic hold_ready(input logic hold);
     ready_held = hold;
+  endtask
+
+  // Take every voxel without judging it, for a frame whose stream the caller checks.
+  task automatic record_frame(input string name, input logic [127:0] voxels [$]);
+    begin_frame(name, voxels);
+    record_only = 1'b1;
+  endtask
+
+  // Hold tready low once count voxels are in. A count of -1 releases it.
+  task automatic stop_after(input int count);
+    stop_at = count;
   endtask
 
   // Expect the whole stream exact even though an error comes, because the
@@ -141,6 +180,12 @@ module gemlik_tb_voxel_sink (
   task automatic take(input logic [127:0] voxel, input logic last);
     if (!frame_active) begin
       fail($sformatf("voxel %h outside a frame", voxel));
+    end
+    taken_data.push_back(voxel);
+    taken_last.push_back(last);
+    if (record_only) begin
+      received++;
+      return;
     end
     if (complete || closed) begin
       fail($sformatf("%s: voxel %h after the last one", frame_name, voxel));
@@ -221,7 +266,8 @@ module gemlik_tb_voxel_sink (
 
       // drive tready for the next cycle
       draw = (next_random() % 100) < ready_percent;
-      if (ready_held || (ready_every > 0 && (cycle % longint'(ready_every)) < longint'(ready_hold))) begin
+      if (ready_held || (stop_at >= 0 && received >= stop_at)
+          || (ready_every > 0 && (cycle % longint'(ready_every)) < longint'(ready_hold))) begin
         draw = 1'b0;
       end
       tready <= draw;

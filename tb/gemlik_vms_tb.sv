@@ -58,10 +58,11 @@ module gemlik_vms_tb;
   localparam int LATE_BEAT = 4;
   localparam int LATE_SETTLE = 400;
 
-  // A frame of one to four points, one in each lane from lane 0 on, sends its
-  // first voxel at most this many cycles after pass 1 reads the beat of its
-  // last lane. The value is the design's, as measured without back-pressure,
-  // so a cycle lost on the load path of any lane shows.
+  // The first-voxel path of pass 1 has 33 registers, from the memory slice
+  // that takes the R beat to the slice that drives the stream (the plan's First
+  // voxel latency). A frame of one to four points, one in each lane from lane 0
+  // on, sends its first voxel this many cycles after the beat of its last lane,
+  // without back-pressure, so a cycle lost or gained on the path shows.
   localparam int QUAD_LATENCY = 33;
 
   // clocks and resets
@@ -777,8 +778,8 @@ module gemlik_vms_tb;
       latency = u_sink.first_cycle - pass1_beat_cycle[points - 1];
       $display("bench: %s first voxel taken %0d cycles after R beat %0d of pass 1", case_name, latency,
                points - 1);
-      if (latency > longint'(QUAD_LATENCY)) begin
-        fail($sformatf("%s: first voxel taken %0d cycles after R beat %0d of pass 1, at most %0d expected",
+      if (latency != longint'(QUAD_LATENCY)) begin
+        fail($sformatf("%s: first voxel taken %0d cycles after R beat %0d of pass 1, %0d expected",
                        case_name, latency, points - 1, QUAD_LATENCY));
       end
     end
@@ -1414,6 +1415,612 @@ module gemlik_vms_tb;
     finish_done();
   endtask
 
+  // Errors at the end of a pass. Every case reports its own result and the
+  // run goes on after a failed one, so the bench modules keep their faults.
+  // The cases run from one list through one task, because the compiler
+  // inlines a task at each of its calls.
+
+  typedef enum int {
+    END_CLEAN,
+    END_READ,
+    END_WRITE,
+    END_SETTLE,
+    END_LATE,
+    END_FREE,
+    END_STOPPED
+  } end_kind_t;
+
+  typedef struct {
+    string      shape;
+    end_kind_t  kind;
+    int         pass;
+    int         ordinal;
+    int         offset;
+    logic [1:0] resp;
+  } end_case_t;
+
+  // case timing, in core cycles
+  localparam int LATE_GAP = 200;
+  localparam int STOP_REST = 20;
+  localparam int END_LIMIT = 2_000;
+
+  // offsets of the error beat from the last voxel, free and stopped stream
+  localparam int FREE_FIRST = -12;
+  localparam int FREE_LAST = 12;
+  localparam int STOP_FIRST = -6;
+  localparam int STOP_LAST = 10;
+
+  // 8,193 points of boundary_big give three merge passes, so that pass 2
+  // merges refills and writes back.
+  localparam int DEEP_POINTS = 8193;
+
+  end_case_t    end_plan [$];
+  string        end_label;
+  string        end_faults [$];
+  int           end_cases;
+  int           end_failed;
+  string        loaded_shape;
+  longint       error_taken_cycle;
+  longint       last_voxel_cycle;
+  longint       end_cycle;
+  int           end_reads_owed;
+  int           end_writes_owed;
+  logic         irq_before;
+  int           judge_passes;
+  logic [127:0] judge_voxels [$];
+  int           shape_beats [8];
+  int           shape_responses [8];
+  longint       shape_cycles;
+  longint       voxel_latency;
+  longint       beat_latency;
+
+  // time the error response and the last voxel at the ports
+  always @(posedge clk_core) begin
+    if (error_taken_cycle < 0 && ((mem_rvalid && mem_rready && mem_rresp[1])
+                                  || (mem_bvalid && mem_bready && mem_bresp[1]))) begin
+      error_taken_cycle = longint'(core_cycle);
+    end
+    if (last_voxel_cycle < 0 && vox_tvalid && vox_tready && vox_tlast) begin
+      last_voxel_cycle = longint'(core_cycle);
+    end
+  end
+
+  // Note what the memory still owes when irq rises, which is when BUSY falls.
+  always @(negedge clk_core) begin
+    if (irq === 1'b1 && irq_before !== 1'b1) begin
+      end_cycle = longint'(core_cycle);
+      end_reads_owed = u_memory.reads_outstanding();
+      end_writes_owed = u_memory.writes_outstanding();
+    end
+    irq_before = irq;
+  end
+
+  function automatic string resp_name(input logic [1:0] resp);
+    return (resp == RESP_SLVERR) ? "SLVERR" : "DECERR";
+  endfunction
+
+  function automatic string end_case_label(input end_case_t item);
+    string resp;
+    resp = resp_name(item.resp);
+    case (item.kind)
+      END_CLEAN: return $sformatf("%s clean", item.shape);
+      END_READ: return $sformatf("%s pass %0d last R beat, %s", item.shape, item.pass, resp);
+      END_WRITE: return $sformatf("%s pass %0d last B response, %s", item.shape, item.pass, resp);
+      END_SETTLE: return $sformatf("%s pass %0d first R beat at latency %0d, %s", item.shape, item.pass,
+                                   item.offset, resp);
+      END_LATE: return $sformatf("%s R beat %0d of the last pass, free stream, %s, %0d cycles after the last voxel",
+                                 item.shape, item.ordinal, resp, LATE_GAP);
+      END_FREE: return $sformatf("%s R beat %0d of the last pass, free stream, %s, offset %0d", item.shape,
+                                 item.ordinal, resp, item.offset);
+      default: return $sformatf("%s R beat %0d of the last pass, stopped stream, %s, offset %0d", item.shape,
+                                item.ordinal, resp, item.offset);
+    endcase
+  endfunction
+
+  function automatic void end_push(input string shape, input end_kind_t kind, input int pass, input int ordinal,
+                                   input int offset, input logic [1:0] resp);
+    end_case_t item;
+    item.shape = shape;
+    item.kind = kind;
+    item.pass = pass;
+    item.ordinal = ordinal;
+    item.offset = offset;
+    item.resp = resp;
+    end_plan.push_back(item);
+  endfunction
+
+  task automatic case_fault(input string check);
+    end_faults.push_back(check);
+    $display("pass_end: %s: check failed: %s", end_label, check);
+  endtask
+
+  // Wait at falling edges for irq, so that the end snapshot above has been taken.
+  task automatic await_end(input longint limit, output logic ended);
+    longint waited;
+    waited = 0;
+    ended = 1'b1;
+    while (irq !== 1'b1) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        ended = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // Write START and expect BUSY alone.
+  task automatic start_soft(output logic taken);
+    logic [31:0] status;
+    reg_write(REG_CTRL, 32'h1);
+    frame_started = longint'(core_cycle);
+    u_ahb.read_word(REG_STATUS, status);
+    taken = status === STATUS_BUSY;
+    if (!taken) begin
+      case_fault($sformatf("STATUS reads %h right after START, expected BUSY alone", status));
+    end
+    frames_run++;
+  endtask
+
+  // The stream must be empty if the last pass never started. Otherwise it is
+  // the whole voxel list ending with tlast, or a prefix of it closed by one
+  // zero-count voxel with tlast, and nothing follows the tlast.
+  task automatic judge_stream(input logic last_started, output string outcome);
+    int count;
+    int first_last;
+    int compared;
+    logic [127:0] closing;
+    count = u_sink.taken_data.size();
+    outcome = $sformatf("%0d voxels", count);
+    if (!last_started) begin
+      if (count != 0) begin
+        case_fault($sformatf("%0d voxels sent although the last pass never started", count));
+      end
+      return;
+    end
+    if (count == 0) begin
+      case_fault("the last pass had started and the stream was never closed");
+      return;
+    end
+    first_last = -1;
+    for (int index = 0; index < count; index++) begin
+      if (u_sink.taken_last[index] && first_last < 0) begin
+        first_last = index;
+      end
+    end
+    if (first_last < 0) begin
+      case_fault($sformatf("%0d voxels and no tlast", count));
+      return;
+    end
+    if (first_last != count - 1) begin
+      case_fault($sformatf("%0d voxels follow the tlast on voxel %0d", count - 1 - first_last, first_last));
+      return;
+    end
+    closing = u_sink.taken_data[count - 1];
+    compared = count;
+    if (closing[87:64] == '0) begin
+      compared = count - 1;
+      outcome = $sformatf("%0d of %0d voxels and a zero-count close", count - 1, judge_voxels.size());
+      if (closing[127:88] != '0 || closing[63:48] != '0) begin
+        case_fault($sformatf("closing voxel %h has sum %0d and mean %h", closing, closing[127:88], closing[63:48]));
+      end
+      if (count - 1 > judge_voxels.size()) begin
+        case_fault($sformatf("%0d voxels before the close, the model has %0d", count - 1, judge_voxels.size()));
+        return;
+      end
+    end else begin
+      outcome = $sformatf("all %0d voxels", count);
+      if (count != judge_voxels.size()) begin
+        case_fault($sformatf("tlast on a counted voxel after %0d voxels, the model has %0d and no close came",
+                             count, judge_voxels.size()));
+        return;
+      end
+    end
+    for (int index = 0; index < compared; index++) begin
+      logic [127:0] voxel;
+      voxel = u_sink.taken_data[index];
+      if (voxel != judge_voxels[index]) begin
+        case_fault($sformatf("voxel %0d is code %h count %0d sum %0d, model code %h count %0d sum %0d", index,
+                             voxel[47:0], voxel[87:64], voxel[127:88], judge_voxels[index][47:0],
+                             judge_voxels[index][87:64], judge_voxels[index][127:88]));
+        return;
+      end
+    end
+  endtask
+
+  // Clear a case that left a frame or the memory open, by a core reset if need be.
+  task automatic recover_case();
+    logic [31:0] status;
+    u_memory.hold_error(1'b0);
+    u_sink.stop_after(-1);
+    repeat (400) @(posedge clk_core);
+    u_ahb.read_word(REG_STATUS, status);
+    if (status[0] || u_memory.reads_outstanding() != 0 || u_memory.writes_outstanding() != 0 || vox_tvalid) begin
+      $display("pass_end: %s: core reset to clear the case", end_label);
+      core_reset_pulse();
+      repeat (20) @(posedge clk_core);
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+      repeat (30) @(posedge clk_core);
+    end
+    reg_write(REG_IRQ_PENDING, IRQ_DONE | IRQ_FAILED);
+    u_memory.disarm_error();
+    u_traffic.abandon_frame();
+    u_sink.abandon_frame();
+  endtask
+
+  task automatic load_shape(input string name);
+    if (name == "deep") begin
+      load_case("boundary_big");
+      while (case_words.size() > DEEP_POINTS) begin
+        void'(case_words.pop_back());
+      end
+      case_name = "deep";
+      case_points = DEEP_POINTS;
+      model_case(case_quads, case_passes, case_fanin, case_pass_runs, case_run_lengths, case_entries,
+                 case_voxels);
+      if (case_passes != 3) begin
+        fail($sformatf("deep: %0d points give %0d merge passes, the run needs 3", DEEP_POINTS, case_passes));
+      end
+    end else begin
+      load_case(name);
+    end
+    program_case();
+    loaded_shape = name;
+  endtask
+
+  // Run one case: the frame with its error, checked, then a clean frame that
+  // starts at once. A clean case runs the clean frame alone and counts the
+  // beats and responses of each pass for the cases after it.
+  task automatic run_end_case(input end_case_t item);
+    logic error_case;
+    logic taken;
+    logic ended;
+    logic found;
+    logic opened;
+    logic [31:0] status;
+    logic [31:0] pending;
+    logic [39:0] base;
+    longint due;
+    longint released;
+    longint waited;
+    longint start;
+    longint limit;
+    string outcome;
+    string timing;
+    int code;
+    int ordinal;
+
+    error_case = item.kind != END_CLEAN;
+    code = (item.resp == RESP_SLVERR) ? CODE_SLVERR : CODE_DECERR;
+    end_label = end_case_label(item);
+    if (item.kind == END_FREE && voxel_latency < 0) begin
+      $display("pass_end: %s: skipped, the late case measured no latency", end_label);
+      return;
+    end
+    if (item.kind == END_FREE && longint'(item.offset) < beat_latency - voxel_latency) begin
+      $display("pass_end: %s: skipped, the beat comes due later", end_label);
+      return;
+    end
+    if (item.shape != loaded_shape) begin
+      load_shape(item.shape);
+    end
+    end_faults.delete();
+    u_memory.faults = 0;
+    u_sink.faults = 0;
+    u_traffic.faults = 0;
+    error_taken_cycle = -1;
+    last_voxel_cycle = -1;
+    end_cycle = -1;
+    opened = 1'b0;
+    found = 1'b0;
+    due = 0;
+    released = 0;
+
+    if (error_case) begin
+      // arm the error
+      ordinal = item.ordinal;
+      case (item.kind)
+        END_READ: ordinal = shape_beats[item.pass];
+        END_WRITE: ordinal = shape_responses[item.pass];
+        default: ;
+      endcase
+      case (item.kind)
+        END_READ, END_WRITE: u_memory.arm_error(item.kind == END_READ, item.pass, ordinal, item.resp);
+        END_SETTLE: begin
+          base = ((item.pass - 1) % 2 == 0) ? case_scratch0 : case_scratch1;
+          u_memory.arm_quick(base, base + 40'(32 * case_quads * RUN_DEPTH), item.offset, item.resp);
+        end
+        default: begin
+          u_memory.arm_error(1'b1, case_passes, ordinal, item.resp);
+          u_memory.hold_error(1'b1);
+        end
+      endcase
+      if (ordinal == 0 && item.kind != END_SETTLE) begin
+        case_fault("the clean frame counted no beat or response to fail");
+      end
+
+      // start with the stream recorded, to be judged here
+      u_memory.clear();
+      u_memory.load_points(case_point_addr, case_words);
+      u_traffic.begin_frame(case_name, case_points, case_depth, case_quads, case_passes, case_fanin,
+                            case_point_addr, case_scratch0, case_scratch1, case_pass_runs,
+                            case_run_lengths, case_entries);
+      u_sink.record_frame(case_name, case_voxels);
+      if (item.kind == END_STOPPED) begin
+        u_sink.stop_after(case_voxels.size() - 1);
+      end
+      judge_passes = case_passes;
+      judge_voxels = case_voxels;
+      start_soft(taken);
+
+      // A failed frame may take twice the clean one, and the late gap.
+      limit = (shape_cycles > 0) ? 2 * shape_cycles + longint'(LATE_GAP) + longint'(END_LIMIT) : frame_limit();
+
+      // wait for the held beat to come due
+      if (item.kind inside {END_LATE, END_FREE, END_STOPPED}) begin
+        waited = 0;
+        found = 1'b1;
+        while (u_memory.holding !== 1'b1 && found) begin
+          @(negedge clk_core);
+          waited++;
+          if (waited > limit || irq === 1'b1) begin
+            case_fault($sformatf("R beat %0d of the last pass never came due", ordinal));
+            found = 1'b0;
+          end
+        end
+        due = longint'(core_cycle);
+      end
+
+      // Release it: late, at an offset from the free stream's last voxel as
+      // the late case measured, or apart from a stopped last voxel.
+      if (found && item.kind == END_LATE) begin
+        waited = 0;
+        while (last_voxel_cycle < 0 && irq !== 1'b1 && waited < limit) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        if (last_voxel_cycle < 0) begin
+          $display("pass_end: %s: the last voxel waits for the held beat", end_label);
+        end
+        while (last_voxel_cycle >= 0 && longint'(core_cycle) < last_voxel_cycle + longint'(LATE_GAP)
+               && irq !== 1'b1) begin
+          @(negedge clk_core);
+        end
+      end
+      if (found && item.kind == END_FREE) begin
+        while (longint'(core_cycle) < due + voxel_latency + longint'(item.offset) - beat_latency && irq !== 1'b1) begin
+          @(negedge clk_core);
+        end
+      end
+      if (found && item.kind == END_STOPPED) begin
+        waited = 0;
+        while (!(u_sink.received == case_voxels.size() - 1 && vox_tvalid === 1'b1) && irq !== 1'b1
+               && waited < limit) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        if (waited >= limit) begin
+          $display("pass_end: %s: the last voxel waits for the held beat", end_label);
+        end
+        repeat (STOP_REST) @(negedge clk_core);
+        start = longint'(core_cycle) + ((item.offset < 0) ? -longint'(item.offset) : longint'(0));
+        while (found && (u_sink.stop_at >= 0 || u_memory.inject_held) && irq !== 1'b1) begin
+          if (longint'(core_cycle) >= start) begin
+            u_sink.stop_after(-1);
+          end
+          if (longint'(core_cycle) >= start + longint'(item.offset)) begin
+            u_memory.hold_error(1'b0);
+          end
+          @(negedge clk_core);
+        end
+      end
+      released = longint'(core_cycle);
+      u_memory.hold_error(1'b0);
+      u_sink.stop_after(-1);
+
+      // judge the failed frame
+      await_end(limit, ended);
+      opened = !ended;
+      if (!ended) begin
+        case_fault($sformatf("no irq within %0d cycles", limit));
+      end else begin
+        @(posedge hclk);
+        u_ahb.read_word(REG_STATUS, status);
+        u_ahb.read_word(REG_IRQ_PENDING, pending);
+        if (!u_memory.injected) begin
+          case_fault("the frame ended before the memory gave the error");
+        end
+        if (status === STATUS_DONE) begin
+          case_fault($sformatf("STATUS reads DONE, the %s went unreported", resp_name(item.resp)));
+        end else if (status !== failed_status(code)) begin
+          case_fault($sformatf("STATUS %h, expected ERROR with CODE %0d", status, code));
+        end
+        if (pending !== IRQ_FAILED) begin
+          case_fault($sformatf("IRQ_PENDING %h, expected the failed bit alone", pending));
+        end
+        if (end_reads_owed != 0 || end_writes_owed != 0) begin
+          case_fault($sformatf("BUSY fell with %0d reads and %0d writes owed by the memory", end_reads_owed,
+                               end_writes_owed));
+        end
+        opened = status[0] || end_reads_owed != 0 || end_writes_owed != 0;
+      end
+      if (u_traffic.error_code != code) begin
+        case_fault($sformatf("the design never took the %s response", resp_name(item.resp)));
+      end else if (u_traffic.read_pass != u_traffic.error_pass) begin
+        case_fault($sformatf("pass %0d started after the error in pass %0d", u_traffic.read_pass,
+                             u_traffic.error_pass));
+      end
+      judge_stream(((u_traffic.error_pass >= 0) ? u_traffic.error_pass : u_traffic.read_pass) == judge_passes,
+                   outcome);
+      timing = ended ? $sformatf(", ended %0d cycles after START", end_cycle - frame_started) : "";
+      if (error_taken_cycle >= 0 && last_voxel_cycle >= 0) begin
+        timing = $sformatf("%s, error taken %0d cycles from the last voxel", timing,
+                           error_taken_cycle - last_voxel_cycle);
+      end
+      $display("pass_end: %s: %s%s", end_label, outcome, timing);
+      if (item.kind == END_LATE) begin
+        voxel_latency = -1;
+        if (found && last_voxel_cycle >= 0 && error_taken_cycle >= 0) begin
+          voxel_latency = last_voxel_cycle - due;
+          beat_latency = error_taken_cycle - released;
+          $display("pass_end: %s: last voxel %0d cycles after the beat came due, beat taken %0d after release",
+                   item.shape, voxel_latency, beat_latency);
+        end
+      end
+      if (!opened) begin
+        u_traffic.end_frame(1'b0);
+      end
+      u_sink.abandon_frame();
+      u_memory.disarm_error();
+      if (opened) begin
+        recover_case();
+      end
+    end
+
+    // the clean frame, at once after a failed frame that ended as it must
+    prepare_case();
+    start_soft(taken);
+    if (taken && error_case && !opened) begin
+      reg_write(REG_IRQ_PENDING, IRQ_DONE | IRQ_FAILED);
+      repeat (2) @(posedge hclk);
+      if (irq !== 1'b0) begin
+        case_fault("irq stays high after IRQ_PENDING is cleared");
+        taken = 1'b0;
+      end
+    end
+    ended = 1'b0;
+    status = '0;
+    if (taken) begin
+      await_end(frame_limit(), ended);
+      if (!ended) begin
+        case_fault($sformatf("clean %s: no irq within %0d cycles", case_name, frame_limit()));
+      end
+    end
+    if (ended) begin
+      @(posedge hclk);
+      u_ahb.read_word(REG_STATUS, status);
+      u_ahb.read_word(REG_IRQ_PENDING, pending);
+      if (status !== STATUS_DONE) begin
+        case_fault($sformatf("clean %s: STATUS %h at the frame end, expected DONE", case_name, status));
+      end
+      if (pending !== IRQ_DONE) begin
+        case_fault($sformatf("clean %s: IRQ_PENDING %h at the frame end, expected the done bit", case_name, pending));
+      end
+      if (end_reads_owed != 0 || end_writes_owed != 0) begin
+        case_fault($sformatf("clean %s: BUSY fell with %0d reads and %0d writes owed", case_name,
+                             end_reads_owed, end_writes_owed));
+      end
+      u_traffic.end_frame(1'b1);
+      u_sink.end_frame(1'b1, 1'b0);
+      reg_write(REG_IRQ_PENDING, IRQ_DONE | IRQ_FAILED);
+      if (item.kind == END_CLEAN) begin
+        shape_cycles = end_cycle - frame_started;
+        for (int pass = 0; pass < 8; pass++) begin
+          shape_beats[pass] = u_memory.pass_beats[pass];
+          shape_responses[pass] = u_memory.pass_responses[pass];
+        end
+      end
+    end
+    if (status !== STATUS_DONE) begin
+      recover_case();
+    end
+
+    // report the case
+    if (u_memory.faults > 0) begin
+      end_faults.push_back(u_memory.first_fault);
+    end
+    if (u_traffic.faults > 0) begin
+      end_faults.push_back(u_traffic.first_fault);
+    end
+    if (u_sink.faults > 0) begin
+      end_faults.push_back(u_sink.first_fault);
+    end
+    end_cases++;
+    if (end_faults.size() == 0) begin
+      $display("pass_end: %s: PASS", end_label);
+    end else begin
+      end_failed++;
+      $display("BENCH FAIL pass_end: %s: %s%s", end_label, end_faults[0],
+               (end_faults.size() > 1) ? $sformatf(" (%0d more checks failed)", end_faults.size() - 1) : "");
+    end
+  endtask
+
+  task automatic test_pass_end();
+    logic [1:0] kinds [2];
+    kinds = '{RESP_SLVERR, RESP_DECERR};
+    end_cases = 0;
+    end_failed = 0;
+    loaded_shape = "";
+    shape_cycles = 0;
+    voxel_latency = -1;
+    beat_latency = 0;
+    u_memory.keep_going = 1'b1;
+    u_sink.keep_going = 1'b1;
+    u_traffic.keep_going = 1'b1;
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+
+    // Trailing beats of the single quad of count_3, the last pass: its last
+    // beat, free and stopped, then the first beat without an entry, free.
+    end_push("count_3", END_CLEAN, 0, 0, 0, RESP_OKAY);
+    foreach (kinds[kind]) begin
+      end_push("count_3", END_LATE, 1, RUN_DEPTH, 0, kinds[kind]);
+      for (int offset = FREE_FIRST; offset <= FREE_LAST; offset++) begin
+        end_push("count_3", END_FREE, 1, RUN_DEPTH, offset, kinds[kind]);
+      end
+      for (int offset = STOP_FIRST; offset <= STOP_LAST; offset++) begin
+        end_push("count_3", END_STOPPED, 1, RUN_DEPTH, offset, kinds[kind]);
+      end
+      end_push("count_3", END_LATE, 1, LATE_BEAT, 0, kinds[kind]);
+      for (int offset = FREE_FIRST / 2; offset <= FREE_LAST / 2; offset++) begin
+        end_push("count_3", END_FREE, 1, LATE_BEAT, offset, kinds[kind]);
+      end
+
+      // the end of pass 0 before the last pass, and the start of the last pass
+      end_push("count_3", END_READ, 0, 0, 0, kinds[kind]);
+      end_push("count_3", END_WRITE, 0, 0, 0, kinds[kind]);
+      for (int latency = 0; latency <= 4; latency += 2) begin
+        end_push("count_3", END_SETTLE, 1, 0, latency, kinds[kind]);
+      end
+    end
+
+    // the last beat of the second quad of count_4_depths_plus_1
+    end_push("count_4_depths_plus_1", END_CLEAN, 0, 0, 0, RESP_OKAY);
+    foreach (kinds[kind]) begin
+      end_push("count_4_depths_plus_1", END_LATE, 1, 2 * RUN_DEPTH, 0, kinds[kind]);
+      for (int offset = FREE_FIRST / 2; offset <= FREE_LAST / 2; offset++) begin
+        end_push("count_4_depths_plus_1", END_FREE, 1, 2 * RUN_DEPTH, offset, kinds[kind]);
+      end
+    end
+
+    // ends of pass 0 and of a quad pass that writes back, and the starts of the passes after them
+    end_push("count_few", END_CLEAN, 0, 0, 0, RESP_OKAY);
+    foreach (kinds[kind]) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        end_push("count_few", END_READ, pass, 0, 0, kinds[kind]);
+        end_push("count_few", END_WRITE, pass, 0, 0, kinds[kind]);
+      end
+      for (int pass = 1; pass <= 2; pass++) begin
+        end_push("count_few", END_SETTLE, pass, 0, 0, kinds[kind]);
+        end_push("count_few", END_SETTLE, pass, 0, 2, kinds[kind]);
+      end
+    end
+
+    // ends of a refill pass that writes back
+    end_push("deep", END_CLEAN, 0, 0, 0, RESP_OKAY);
+    end_push("deep", END_READ, 2, 0, 0, RESP_SLVERR);
+    end_push("deep", END_WRITE, 2, 0, 0, RESP_DECERR);
+
+    foreach (end_plan[index]) begin
+      run_end_case(end_plan[index]);
+    end
+    $display("pass_end: %0d of %0d cases failed", end_failed, end_cases);
+    if (end_failed > 0) begin
+      $display("BENCH FAIL pass_end: %0d of %0d cases failed", end_failed, end_cases);
+      $fatal(1, "pass_end: %0d of %0d cases failed", end_failed, end_cases);
+    end
+  endtask
+
   // test selection
   logic test_ready;
 
@@ -1423,7 +2030,7 @@ module gemlik_vms_tb;
       test_name = "workload";
     end
     $display("bench: test %s, clk_core period %0.3f ns", test_name, period_ns);
-    if (!(test_name inside {"workload", "morton", "counts", "slverr", "decerr", "core_reset", "hclk_reset", "stalls", "ahb", "boundary", "wide"})) begin
+    if (!(test_name inside {"workload", "morton", "counts", "slverr", "decerr", "core_reset", "hclk_reset", "stalls", "ahb", "boundary", "wide", "pass_end"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     reset_all();
@@ -1522,6 +2129,14 @@ module gemlik_vms_tb;
     wait (test_ready);
     if (test_name == "wide") begin
       test_wide();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "pass_end") begin
+      test_pass_end();
       finish_test();
     end
   end
