@@ -310,10 +310,14 @@ fetches whole quads and the beats of a partly filled quad carry no entry.
 Revision C ends the last pass only once every read of it has answered: an error
 in a beat that arrives after the last voxel was accepted ends the frame with
 ERROR and its CODE as above, and the stream, which has already ended on its
-last voxel, is not closed a second time. Revisions A and B end the last pass as
-soon as the last voxel has been accepted. An error in an R beat that arrives in
-that cycle or after it is dropped there, and the frame ends with DONE (erratum
-E1); the beat is still taken, so no read is left open when BUSY falls.
+last voxel, is not closed a second time. Revisions A and B end the last pass
+two cycles after the voxel partition hands its last voxel to the top's stream
+slice. An error in an R beat taken from that cycle on is dropped, and the frame
+ends with DONE (erratum E1). With the stream free, that is an error taken from
+one cycle before ``vox_tready`` takes the last voxel on; with the stream
+holding the last voxel back, errors taken while it waits are dropped as well.
+The beat is still taken,
+and BUSY falls only once every read has answered.
 
 Resets
 ~~~~~~

@@ -1,7 +1,8 @@
-Revision B
-==========
+Revisions B and C
+=================
 
-Revision B of Gemlik-VMS changes two functions in metal and vias alone. Every
+Revision B of Gemlik-VMS changes two functions in metal and vias alone, and
+revision C, on top of it, a third (below). Every
 base layer below M1 stays as in revision A, and no cell is added, moved or
 resized. The new logic uses the spare gates that revision A placed in clusters
 over each level, and each lane is changed once in the lane's own layout, which
@@ -113,3 +114,63 @@ revision A's final DEF and keep ports, pins, outline, placement, base layers and
 the clock tree. Run the lane first, because the top's levels check reads the
 lane's report. When that run went to another folder, give it with
 ``-D lane_report=FOLDER/report.json``.
+
+Revision C
+----------
+
+Revision C ends the last pass only once every read of it has answered, so
+that an SLVERR or DECERR in a beat behind the last voxel fails the frame, as the
+interface's Frame section asks (erratum E1 of revisions A and B). The change
+lies in the voxel partition alone, which revision B left as revision A routed
+it. The lane is revision B's, and the top keeps revision B's routed database
+and netlist; only its GDS is merged again with the new partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Files
+     - Change
+   * - ``revc_pass_end.patch``, after revision B's three
+     - ``rtl/voxel_refill.sv``
+     - ``finish`` reads ``closed_idle = voxel_closed && reads_open == 0`` in
+       place of ``voxel_closed``, in its clean and its failed branch
+
+``flow/eco/voxel_revc.tcl`` finds the inverter that synthesis put on the QN of
+``u_refill.voxel_closed`` and checks that its output reaches the ``active`` and
+``pass_done`` registers alone. It then builds ``closed_idle`` as
+``NOR3(QN, NAND3(reads_open QN [2:0]), NAND3(reads_open QN [5:3]))`` from the
+NOR3 and NAND3 of the nearest cluster and the NAND3 of the next one, and moves
+the two gates of ``finish`` that read the inverter onto it. The inverter stays,
+with no load. The register's own hold logic and the scan input that it drives
+keep the QN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make revc``
+     - patched sources in ``build/revc/src``, the changed voxel partition with
+       its DEF, netlist, SPEF, GDS and views (a session for each corner), and
+       the top's GDS merged with it
+   * - ``make bench-revc``
+     - every testbench run on the patched RTL
+   * - ``make synth-revc-voxel``, ``make equiv-revc``
+     - synthesis of the patched partition, for the proof's hints, and the proof
+       that the changed netlist equals the patched RTL
+   * - ``make xor-revc``
+     - compares revisions A and C below M1, at the partition and in the merged
+       top
+   * - ``make equiv-revc-fault``, ``make eco-fault-revc``
+     - revision A's partition against the patched RTL (must not be equal), and
+       the change script on a partition whose ``voxel_closed`` lost its
+       inverter and on revision C's own partition (each must stop)
+
+The sign-off configurations are ``signoff/gemlik_voxel_revc.toml`` and
+``signoff/gemlik_vms_revc.toml``, with ``[frozen]`` tables from revision A's
+final DEF. Run the partition first: the top's levels check reads its report and
+revision B's lane report (``-D voxel_report=...`` and ``-D lane_report=...``
+name other folders). The top keeps revision B's goals, and both configurations
+plant ``tests/faults/revc_pass_end_early.patch``, which takes the wait out again
+and must fail the bench.
