@@ -12,24 +12,27 @@ SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_RECORD),--record) -j $(SIGNOFF_JOBS)
 # the cores that it keeps busy and the targets that it waits for. The partitions are
 # built and judged side by side, the top after both, and a revision's partition run
 # goes beside a top run; no two top runs share the machine. The order of the list is
-# the order in which ready targets start, longest path first.
+# the order in which ready targets start, longest path first. The patched sources
+# of revisions B and C are made first, since their sign-off runs read them while
+# their checks run.
 SIGNOFF_CORES ?= 14
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_GRAPH := \
+  revb-src@1 revc-src@1 \
   build-voxel@4 build-lane@4 \
   build-top@4:build-lane,build-voxel \
   signoff-voxel@6:build-voxel signoff-lane@6:build-lane \
   revb-lane@4:build-lane \
   signoff-top@8:build-top,signoff-lane,signoff-voxel \
   revb-top@4:build-top,revb-lane \
-  signoff-lane-revb@6:revb-lane \
-  signoff-vms-revb@8:revb-top,signoff-lane-revb,signoff-voxel \
-  checks-revb@4:revb-top \
+  signoff-lane-revb@6:revb-lane,revb-src \
+  signoff-vms-revb@8:revb-top,signoff-lane-revb,signoff-voxel,revb-src \
+  checks-revb@4:revb-top,revb-src \
   revc-voxel@4:build-voxel \
-  signoff-voxel-revc@6:revc-voxel \
+  signoff-voxel-revc@6:revc-voxel,revc-src \
   revc-top@4:revb-top,revc-voxel \
-  signoff-vms-revc@8:revc-top,signoff-lane-revb,signoff-voxel-revc,signoff-vms-revb \
-  checks-revc@4:revc-top \
+  signoff-vms-revc@8:revc-top,signoff-lane-revb,signoff-voxel-revc,signoff-vms-revb,revc-src \
+  checks-revc@4:revc-top,revc-src \
   signoff-own@4:signoff-top
 
 .PHONY: signoff signoff-revb build-lane build-voxel build-top signoff-lane signoff-voxel signoff-top signoff-own \

@@ -70,3 +70,18 @@ gemlik_voxel,setup_slack_ns,0.029695
 gemlik_voxel,synth_cells,38327
 gemlik_voxel,timed_endpoints,65224
 gemlik_voxel,wire_length_um,349095
+gemlik_voxel-revc,bench_merge_entries_per_kcycle,951
+gemlik_voxel-revc,bench_pass0_beats_per_kcycle,1000
+gemlik_voxel-revc,bench_voxels_per_kcycle,632
+gemlik_voxel-revc,cell_area_um2,9523.12
+gemlik_voxel-revc,core_area_um2,13666.4
+gemlik_voxel-revc,die_area_um2,14196.3
+gemlik_voxel-revc,excepted_endpoints,0
+gemlik_voxel-revc,exceptions,4
+gemlik_voxel-revc,hold_slack_ns,0.011931
+gemlik_voxel-revc,period_ns,1
+gemlik_voxel-revc,power_mw,10.2097
+gemlik_voxel-revc,setup_slack_ns,0.029695
+gemlik_voxel-revc,synth_cells,38439
+gemlik_voxel-revc,timed_endpoints,65224
+gemlik_voxel-revc,wire_length_um,349213
