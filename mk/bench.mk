@@ -38,6 +38,11 @@ $(BENCH_EXE): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
 bench-build: $(BENCH_EXE)
 
 # Run every entry in turn; a run passes when its last bench line is BENCH PASS.
+# BENCH_MISSES lists the runs that are known to fail on these sources, each a miss
+# that stays in: it is reported and not counted, and a listed run that passes
+# fails the target, so that the list cannot go stale. The working tree is
+# revision A, whose pass_end run fails on erratum E1.
+BENCH_MISSES ?= pass_end
 bench: $(BENCH_EXE)
 	@failed=0; started=$$(date +%s%N); \
 	for run in $(BENCH_RUNS); do \
@@ -47,8 +52,14 @@ bench: $(BENCH_EXE)
 	  $(BENCH_EXE) $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  took=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
-	  if [ "$$last" = "BENCH PASS" ]; then \
+	  miss=0; for listed in $(BENCH_MISSES); do [ "$$listed" = "$$name" ] && miss=1; done; \
+	  if [ "$$last" = "BENCH PASS" ] && [ $$miss -eq 1 ]; then \
+	    echo "bench: $$name passed in $$took ms, but it is listed in BENCH_MISSES"; \
+	    failed=$$((failed + 1)); \
+	  elif [ "$$last" = "BENCH PASS" ]; then \
 	    echo "bench: $$name passed in $$took ms"; \
+	  elif [ $$miss -eq 1 ]; then \
+	    echo "bench: $$name failed in $$took ms, a listed miss: $$(grep -m1 'BENCH FAIL' $$log || echo "$$last")"; \
 	  else \
 	    echo "bench: $$name FAILED in $$took ms: $$(grep -m1 'BENCH FAIL' $$log || echo "$$last")"; \
 	    failed=$$((failed + 1)); \

@@ -100,7 +100,7 @@ $(REVC)/top/final.gds: $(REVC)/top/eco.stamp $(REVC)/voxel/final.gds $(REVC)/vox
 
 # Testbench runs of revision C on its RTL
 bench-revc: $(REVC_SRC)/applied
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(REVC)/bench \
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REVC)/bench BENCH_MISSES= \
 	  BENCH_RTL="$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/gemlik_vms_revc.json"))["files"]))')" \
 	  BENCH_TB="$(addprefix $(REVC_SRC)/,$(BENCH_TB))" BENCH_MODELS="$(addprefix $(REVC_SRC)/,$(BENCH_MODELS))"
 
