@@ -27,13 +27,14 @@ REVA_TOP := build/top/final.odb build/top/final.gds build/lane/views/gemlik_lane
 
 .PHONY: revb revb-src revb-lane revb-top synth-revb-lane synth-revb-top views-revb-lane bench-revb FORCE
 
+# Each level's target also synthesizes the patched RTL, which its sign-off reads.
 revb: revb-lane revb-top
 revb-src: $(REVB_SRC)/applied
 synth-revb-lane: $(REVB)/lane/synth.v
 synth-revb-top: $(REVB)/top/synth.v
-revb-lane: $(REVB)/lane/final.gds views-revb-lane
+revb-lane: $(REVB)/lane/final.gds views-revb-lane $(REVB)/lane/synth.v
 views-revb-lane: $(REVB_LANE_VIEWS)
-revb-top: $(REVB)/top/final.gds
+revb-top: $(REVB)/top/final.gds $(REVB)/top/synth.v
 
 # Patched copy of the sources
 # The copy is made again when a file that revision B builds or runs from changes,

@@ -33,7 +33,7 @@ REVC_START_TOP := build/revb/top/final.odb build/revb/top/final.def build/revb/t
 revc: revc-voxel revc-top
 revc-src: $(REVC_SRC)/applied
 synth-revc-voxel: $(REVC)/voxel/synth.v
-revc-voxel: $(REVC)/voxel/final.gds views-revc-voxel
+revc-voxel: $(REVC)/voxel/final.gds views-revc-voxel $(REVC)/voxel/synth.v
 views-revc-voxel: $(REVC_VOXEL_VIEWS)
 revc-top: $(REVC)/top/final.gds
 
