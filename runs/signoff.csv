@@ -55,6 +55,22 @@ gemlik_vms-revb,setup_slack_ns,0.048328
 gemlik_vms-revb,synth_cells,7297
 gemlik_vms-revb,timed_endpoints,13825
 gemlik_vms-revb,wire_length_um,183033
+gemlik_vms-revc,bench_merge_entries_per_kcycle,951
+gemlik_vms-revc,bench_pass0_beats_per_kcycle,1000
+gemlik_vms-revc,bench_voxels_per_kcycle,632
+gemlik_vms-revc,cell_area_um2,2430.82
+gemlik_vms-revc,core_area_um2,81748.6
+gemlik_vms-revc,die_area_um2,83077.5
+gemlik_vms-revc,excepted_endpoints,808
+gemlik_vms-revc,exceptions,16
+gemlik_vms-revc,hold_slack_ns,0.004735
+gemlik_vms-revc,max_delays_ns,5.6
+gemlik_vms-revc,period_ns,1
+gemlik_vms-revc,power_mw,168.736
+gemlik_vms-revc,setup_slack_ns,0.048328
+gemlik_vms-revc,synth_cells,7297
+gemlik_vms-revc,timed_endpoints,13825
+gemlik_vms-revc,wire_length_um,183033
 gemlik_voxel,bench_merge_entries_per_kcycle,951
 gemlik_voxel,bench_pass0_beats_per_kcycle,1000
 gemlik_voxel,bench_voxels_per_kcycle,632

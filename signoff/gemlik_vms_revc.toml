@@ -102,8 +102,8 @@ min = 640
 # The ahb run must fail when a read-only or unmapped write gets OKAY, and the
 # pass_end run when the last pass ends before its reads have answered.
 [[fault]]
-name = "revb_ahb_okay"
-patch = "tests/faults/revb_ahb_okay.patch"
+name = "revc_ahb_okay"
+patch = "tests/faults/revc_ahb_okay.patch"
 fails = "bench"
 
 [[fault]]
