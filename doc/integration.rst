@@ -99,7 +99,8 @@ read them without it.
 source, the inputs of each level with their SHA-256, and the git commit of the
 tree that ``make handoff`` ran in, with whether it held uncommitted changes.
 Revision B leaves the voxel partition unchanged, so ``revb/voxel`` holds
-revision A's views, and the manifest marks them so.
+revision A's views, and revision C leaves the lane as revision B changed it, so
+``revc/lane`` holds revision B's; the manifest marks both.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
@@ -330,6 +331,27 @@ that the specification names:
 
 Revision B's ports, pins, outline, supply and port budgets are those of
 revision A.
+
+Revision C and erratum E1
+-------------------------
+
+Revisions A and B carry erratum E1: the last pass ends once its last voxel has
+been accepted, without waiting for the reads that trail it. An SLVERR or DECERR
+on such a beat is dropped, and the frame ends with DONE where the interface's
+Frame section asks for ERROR with CODE 2 or 3. Only a frame whose last pass is
+its quad pass, at most 256 points, with a partly filled last quad, has such
+beats; the voxel stream of that frame is complete and correct, and BUSY falls
+only once every read has answered. Revisions A and B are not signed off against
+that clause: their sign-off runs are OPEN with the bench's ``pass_end`` run and
+the checks that need it listed in ``signoff/pending``. Where they are
+integrated, treat DONE after a frame of at most 256 points as unconfirmed if
+the interconnect can answer a read with SLVERR or DECERR.
+
+Revision C fixes it as a metal-only change of the voxel partition on top of
+revision B, with three spare gates, and keeps revision B's lane and top. Its
+voxel partition has new views; its top has revision B's netlist, SPEF and
+layout, with a GDS merged with the new partition, and Liberty views timed with
+it. Its ports, pins, outline, supply and port budgets are those of revision A.
 
 Buffers for software
 --------------------

@@ -262,3 +262,36 @@ Areas are standard-cell area in um2 without the SRAMs.
      -
      -
      -
+   * - :doc:`r10_revision_c`
+     - dfd7c3a
+     - voxel partition, revision C
+     - whole sign-off, PASS; --release PASS at c524531
+     - +29.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 38,439
+     - 9,523
+   * - :doc:`r10_revision_c`
+     - c524531
+     - top, revision C
+     - whole sign-off in the clean build, FAIL on faults alone; see the record
+     - +48.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 7,297
+     - 2,431
+   * - :doc:`r11_clean_signoff`
+     - dfd7c3a, c524531
+     - every level, three revisions
+     - make signoff from a clean checkout, as a graph
+     -
+     -
+     -
+     -
+     -
+     -
+     -

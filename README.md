@@ -6,19 +6,23 @@ quantizes each point to a 48-bit Morton code, sorts the codes by a multi-pass
 external merge sort through 32 leaf SRAMs, and sends one averaged voxel per
 distinct code, in Morton order, on a 128-bit AXI4-Stream port. It is built in
 ASAP7 for 1.0 GHz at the slow corner as four lane partitions, a voxel
-partition and a top. Revision B changes two functions in metal alone
-([eco/README.rst](eco/README.rst)).
+partition and a top. Revision B changes two functions in metal alone, and
+revision C, on top of it, a third ([eco/README.rst](eco/README.rst)).
 
 <img src="doc/images/top.png" alt="Routed top level" width="480">
 
-**Status: release 1.0, signed off.** Every level of revision A (the lane,
-the voxel partition and the top) gives SIGNOFF PASS with `signoff run
---release`, every own check of `make signoff` passes, and `signoff/pending`
-is empty. Revision B's lane and top give SIGNOFF PASS with `--release` too. The RTL is frozen at commit e0eeb3f, with no RTL change since.
-Revision A's figures below come from the layouts and runs of commit 853e673,
-and revision B's from commit c405982. These runs were made on a build of the
-committed files that was rebuilt stage by stage; a `make signoff` from a clean
-checkout was not run. Release 1.0 is the commit tagged `v1.0`.
+**Status: release 1.1, revision C, signed off as stated below.** Revision C
+ends the last pass only once every read of it has answered, so that an SLVERR
+or DECERR in a beat behind the last voxel ends the frame with ERROR, as the
+interface's Frame section asks. Revisions A and B drop such an error and end
+the frame with DONE (erratum E1, [doc/interface.rst](doc/interface.rst)): they
+are not signed off against that clause, and their sign-off runs are OPEN with
+only the erratum rows of `signoff/pending`. Revision C's voxel partition gives SIGNOFF PASS in a whole run and with `--release`; its top's `--release` run is under way at this commit (runs/r10_revision_c.rst). Revision A's and revision B's lanes give SIGNOFF PASS. Figures below come from the runs that each names, and the commit of each is in runs/index.rst.
+
+| Release | Commit | Revisions | Sign-off |
+|---|---|---|---|
+| 1.0 | ec7e729 | A and B | SIGNOFF PASS with `--release` at every level of both, on the bench of that commit (runs/r09_release.rst); erratum E1 was found after it |
+| 1.1 | (not yet tagged) | C (voxel partition and merged top), with revision B's lane | voxel partition SIGNOFF PASS, whole and `--release`; top: whole run FAIL on faults alone (since fixed), `--release` run under way |
 
 ## Targets and results
 
@@ -26,66 +30,85 @@ Timing is after extraction, setup at the slow corner (SS) and hold at the fast
 corner (FF), with 5% OCV. Each figure names the run that made it: the whole
 `signoff run` of each level (recorded in [runs/signoff.csv](runs/signoff.csv)
 and [runs/index.rst](runs/index.rst)) or an own check of `make signoff`.
+Revision A's figures come from the layouts of commit 853e673 and revision B's
+from commit c405982, both reproduced byte for byte by the clean run of
+runs/r11_clean_signoff.rst; revision C's come from the runs of runs/r10_revision_c.rst.
 Figures that rest on the SRAM's typical-only timing and power views are
 estimates.
 
-| Target | Specification | Revision A | Revision B | Run |
-|---|---|---|---|---|
-| clk_core setup at SS, 30 ps uncertainty | 1.0 GHz | lane +80.1 ps (estimate, SRAM views), voxel +29.7 ps, top +48.4 ps | lane +80.1 ps, top +48.3 ps | sign-off slack, r07, r08 |
-| clk_core hold at FF, 8 ps uncertainty | positive | lane +11.6 ps, voxel +11.9 ps, top +4.7 ps | lane +11.7 ps, top +4.7 ps | sign-off slack |
-| Flat timing across the hierarchy | met | setup +23.6 ps, hold +5.7 ps, both modes at SS and FF | not run | `make check-flat` |
-| hclk | 400 MHz, 75 ps setup uncertainty | met | met | sign-off slack |
-| Modes | functional, scan shift at 100 MHz | both timed at every corner; every chain shifts | both timed | sign-off; `make check-scan` |
-| Port budgets | memory 550 ps, voxels 400 ps, AHB 1,250 ps | met | met | sign-off sdc, slack |
-| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 19.8 ps, top 32.4 ps (clk_core) and 31.2 ps (hclk); levels within 19.2 ps | clock tree frozen | `make check-clock-tree` |
-| Outlines | lane 12,720, voxel 14,200, top 83,100 um2 at most | 12,719, 14,196, 83,077 um2 | the same | sign-off goals |
-| Utilization | lanes 52%, voxel 58% | sized at 52.5% and 58.4%; 57.7% and 70.1% routed | the same | `make check-utilization` |
-| Layers | lane M1-M6, voxel M1-M5, top M1-M7 | as specified | as specified | sign-off routing |
-| Static IR drop (estimate) | 1.0% in a partition, 1.5% at the top, 2.5% summed | lane 0.62%, voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.62%, top 1.02% VDD and 0.94% VSS | sign-off ir; `make check-ir` |
-| SLVT share | at most 28% | lane 7.3%, voxel 2.3%, top 3.9% | the same cells | `make check-slvt` |
-| Idle power | at most 15% of full load | 3.3% (1.27 mW of 38.2 mW, standard cells, TT) | not run | `make check-idle-power` |
-| Spare cells | 2% of cell area, every clock, 30 um reach | lane 2.83%, voxel 2.53%, top 3.81%; worst reach 10.4, 9.3, 27.1 um | 32 gates used in the lane, 13 at the top | `build/*/reports/final_spares.txt`, r08 |
-| Pass 0 rate | 950 beats per 1,000 cycles | 1000 | 1000 | bench workload run |
-| Merge rate | 950 entries per 1,000 cycles | 951 on the workload (951 to 969 over 20 scan seeds); 439 on Morton-ordered input | 951 on the workload (goal 951); 662 on Morton-ordered input (goal 640) | bench runs, r06 |
-| ERROR on writes to read-only or unmapped words | revision B | OKAY, as revision A specifies | ERROR with one wait state on all 1,011 such words | bench ahb run |
-| Cells | about 121,000 | 136,887 placed over all levels (137,042 synthesized), run-former depth 8 | the same | sign-off size, levels |
-| Mutants | 26 of 30 and 14 of 20 | top 29/30 and 19/20, lane 30/30 and 20/20 with its own bench, voxel 29/30 and 19/20 | top 29/30 and 19/20, lane 30/30 and 20/20 | sign-off mutants |
-| Coverage | 90% of lines and branches | 100% at the lane and the voxel partition; passes at the top | passes | sign-off coverage |
+| Target | Specification | Revision A | Revision B | Revision C | Run |
+|---|---|---|---|---|---|
+| clk_core setup at SS, 30 ps uncertainty | 1.0 GHz | lane +80.1 ps (estimate, SRAM views), voxel +29.7 ps, top +48.4 ps | lane +80.1 ps, top +48.3 ps | voxel +29.7 ps, top +48.3 ps | sign-off slack, r07, r08, r10 |
+| clk_core hold at FF, 8 ps uncertainty | positive | lane +11.6 ps, voxel +11.9 ps, top +4.7 ps | lane +11.7 ps, top +4.7 ps | voxel +11.9 ps, top +4.7 ps | sign-off slack |
+| Flat timing across the hierarchy | met | setup +23.6 ps, hold +5.7 ps, both modes at SS and FF | not run | not run | `make check-flat` |
+| hclk | 400 MHz, 75 ps setup uncertainty | met | met | met | sign-off slack |
+| Modes | functional, scan shift at 100 MHz | both timed at every corner; every chain shifts | both timed | both timed; no scan connection changed | sign-off; `make check-scan` |
+| Port budgets | memory 550 ps, voxels 400 ps, AHB 1,250 ps | met | met | met | sign-off sdc, slack |
+| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 19.8 ps, top 32.4 ps (clk_core) and 31.2 ps (hclk); levels within 19.2 ps | clock tree frozen | clock tree frozen | `make check-clock-tree` |
+| Outlines | lane 12,720, voxel 14,200, top 83,100 um2 at most | 12,719, 14,196, 83,077 um2 | the same | the same | sign-off goals |
+| Utilization | lanes 52%, voxel 58% | sized at 52.5% and 58.4%; 57.7% and 70.1% routed | the same | the same | `make check-utilization` |
+| Layers | lane M1-M6, voxel M1-M5, top M1-M7 | as specified | as specified | as specified | sign-off routing |
+| Static IR drop (estimate) | 1.0% in a partition, 1.5% at the top, 2.5% summed | lane 0.62%, voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.62%, top 1.02% VDD and 0.94% VSS | voxel 0.09%, top 1.02% VDD and 0.94% VSS; not summed (`make check-ir` reads revision A's reports) | sign-off ir; `make check-ir` |
+| SLVT share | at most 28% | lane 7.3%, voxel 2.3%, top 3.9% | the same cells | the same cells | `make check-slvt` |
+| Idle power | at most 15% of full load | 3.3% (1.27 mW of 38.2 mW, standard cells, TT) | not run | not run | `make check-idle-power` |
+| Spare cells | 2% of cell area, every clock, 30 um reach | lane 2.83%, voxel 2.53%, top 3.81%; worst reach 10.4, 9.3, 27.1 um | 32 gates used in the lane, 13 at the top | 3 more gates in the voxel partition (101 of 104 clusters whole) | `build/*/reports/final_spares.txt`, r08, r10 |
+| Pass 0 rate | 950 beats per 1,000 cycles | 1000 | 1000 | 1000 | bench workload run |
+| Merge rate | 950 entries per 1,000 cycles | 951 on the workload (951 to 969 over 20 scan seeds); 439 on Morton-ordered input | 951 on the workload (goal 951); 662 on Morton-ordered input (goal 640) | as revision B (the same goals) | bench runs, r06 |
+| ERROR on writes to read-only or unmapped words | revision B | OKAY, as revision A specifies | ERROR with one wait state on all 1,011 such words | as revision B | bench ahb run |
+| ERROR on an error in any R beat (Frame) | every revision | erratum E1: 100 of 174 pass_end cases end DONE | erratum E1, the same 100 cases | all 174 pass_end cases pass | bench pass_end run, r10 |
+| Cells | about 121,000 | 136,887 placed over all levels (137,042 synthesized), run-former depth 8 | the same | the same | sign-off size, levels |
+| Mutants | 26 of 30 and 14 of 20 | not judged since erratum E1 (29/30 and 19/20 at 1.0); lane 30/30 and 20/20 with its own bench | lane 30/30 and 20/20 | voxel 29/30 and 19/20, top 29/30 and 19/20 | sign-off mutants |
+| Coverage | 90% of lines and branches | not judged since erratum E1 (passed at 1.0) | not judged since erratum E1 | voxel 100% of lines and branches; top passes | sign-off coverage |
 
 ## What is closed and what is open
 
 Closed:
 
-- Full-size RTL of every level, frozen at commit e0eeb3f. Every testbench run
-  passes on the RTL and on the netlists from random starts, and in the
-  simulator's four-state run (`make bench-sim`).
-- Revision A: every level to GDS with no router violation, and SIGNOFF PASS at
-  every level, also with `signoff run --release` (runs/r09_release.rst).
+- Full-size RTL of every level, frozen at commit e0eeb3f; revisions B and C
+  change it only through the patches of `eco/`. Every testbench run passes on
+  revision C's RTL and netlists from random starts.
+- Revision A: every level to GDS with no router violation. Its lane gives
+  SIGNOFF PASS; its voxel partition and top are OPEN with erratum E1's rows
+  alone.
 - The clock trees (runs/r07_clock_balance.rst): the lane's SRAMs are clocked
   at the registers' latency, the top's trees are balanced to the partitions'
   register means on global routes and touched up on the extracted wires, and
-  flat timing passes. The setup margins of the first sign-off are kept.
+  flat timing passes.
 - The routed ECO stage keeps an edit only when neither slack nor the router's
   count gets worse, and says what it kept in `reports/eco_decision.txt`.
-- Own checks, all in `make signoff` and all passing: scan shift through every
-  chain, the four-state reset check, flat timing, clock trees, utilization,
-  SLVT share, spare cells, idle power and the summed IR drop. Each has a bad
-  input that it is seen to fail on.
-- Revision B: both changes in metal alone, SIGNOFF PASS with `--release` at
-  both levels, proved equal to the patched RTL,
-  no difference below M1 in the merged top, spare
-  cells used and left as recorded, and SIGNOFF PASS on both of its levels
-  with its own goals (runs/r08_revision_b.rst).
+- Own checks, all in `make signoff`: scan shift through every chain, the
+  four-state reset check, flat timing, clock trees, utilization, SLVT share,
+  spare cells, idle power and the summed IR drop. Each has a bad input that it
+  is seen to fail on.
+- Revision B: both changes in metal alone, proved equal to the patched RTL, no
+  difference below M1 in the merged top; its lane gives SIGNOFF PASS and its
+  top is OPEN with erratum E1's rows alone (runs/r08_revision_b.rst).
+- Revision C (runs/r10_revision_c.rst): the fix in metal alone on revision A's
+  voxel partition with three spare gates, proved equal to the patched RTL, no
+  difference below M1 at the partition or in the merged top, and the change
+  script seen to stop on two bad databases. Its voxel partition gives SIGNOFF PASS in a whole run and with `--release`.
+- Erratum E1 is covered by the bench's `pass_end` run: 174 cases of SLVERR
+  and DECERR at every pass end, 100 of which fail on revisions A and B and
+  none on revision C. The first-voxel latency is stated in the plan (33
+  cycles, register by register) and the counts run holds it exactly.
+- The four surviving mutants are argued beside their changes in
+  [doc/design_review.rst](doc/design_review.rst).
+- `make signoff` runs as a graph within 14 cores: the partitions side by side,
+  then each revision's partition run beside a top run. A clean checkout built every layout byte for byte as the incremental build did and reproduced every recorded figure of revisions A and B (runs/r11_clean_signoff.rst); the graph reached the end of revision B in 5,593 s against 4 h 36 min serially. That run met two faults of the graph, since fixed, and the targets behind them ran again in pieces, so no single clean run of the final commit is recorded.
 - Hand-off: `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, the
-  netlist, SPEF and the SDC of each mode for every level of both revisions,
-  with a manifest of what was built and from which commit
+  netlist, SPEF and the SDC of each mode for every level of the three
+  revisions, from a table of revisions and levels, with a manifest
   ([doc/integration.rst](doc/integration.rst)).
-- CI (`make test`): lock, design, bench, mutants and coverage at the top and
-  at the lane, the lane through placement with its placed check, equivalence
-  of the placed lane, and early checks of every level.
+- CI (`make test`): lock, design, bench, mutants and coverage at the top on
+  revision C and at the lane, the lane through placement with its placed
+  check, equivalence of the placed lane, and early checks of every level.
 
 Open, and weaknesses found:
 
+- Erratum E1 stays on revisions A and B: a frame whose last pass is its quad
+  pass (at most 256 points) and whose last quad is partly filled can end DONE
+  after an SLVERR or DECERR on an entry-free beat. The `pass_end` run fails
+  there and is a listed miss of `make bench` on those revisions.
 - The cell count, 136,887 placed against about 121,000, stays over. The
   run-former depth is at its smallest (8), and the voxel partition holds the
   storage that the plan requires; the plan's count for it is corrected to
@@ -95,23 +118,29 @@ Open, and weaknesses found:
 - The SRAMs are counted at their Liberty power (about 4.4 mW each on the
   workload) against the specification's 2 mW estimate, so power and IR drop
   are estimates on the safe side. Their timing views are typical only.
-- Revision B leaves the workload's merge rate at 951: the refill waits there
-  come at leaves that hold 10 entries or fewer, below either threshold. The
-  workload is 7 cycles from a miss on the slowest of 20 scan seeds. A change
-  that would lift it (two refills in flight per leaf) is an RTL and
+- Revisions B and C leave the workload's merge rate at 951: the refill waits
+  there come at leaves that hold 10 entries or fewer, below either threshold.
+  The workload is 7 cycles from a miss on the slowest of 20 scan seeds. A
+  change that would lift it (two refills in flight per leaf) is an RTL and
   specification change, and is only proposed (runs/r06_throughput.rst).
-- Surviving mutants that no test reaches: at the top, 20 (a clock gate's test
-  pin) and 94; in the voxel partition, 28 and 107, for which the testbench
-  notes show that no top output can change. The merge latency check of the
-  counts run holds the RTL's measured 33 cycles, not a specified figure.
-- Found by reasoning and not tested: a read error that arrives in exactly the
-  cycle the last pass finishes is not reported, and the frame ends DONE.
+- Surviving mutants: at the top 20 and 94, in the voxel partition 28 and 107.
+  94, 28 and 107 change no top output (doc/design_review.rst). 20 changes
+  only write payload pins while their valid is low, which AXI leaves
+  undefined, so no test is written for it.
+- The hand-off checks each top's views and each revision's change against the
+  flow's stamps, but a partition's own views are not checked against its own
+  database, since the flow records no such stamp.
+- `make bench-sim` (the simulator's four-state runs) has no list of misses, so
+  it fails on revision A's `pass_end` run.
+- Not run on revisions B and C: flat timing, the clock tree report, scan shift
+  and idle power, which are made on revision A's layouts. Neither revision
+  changes a clock net or a scan connection.
 - The lane's `cut` run starts a pass over a busy lane, which the top never
   does; it tests the lane's own pass-start clearing.
 - The top's hold slack at FF is +4.7 ps, against about +12 ps before the
   clock balance, and flat hold is +5.7 ps.
-- The approvals that the specification names for both revision B changes are
-  outside the project.
+- The approvals that the specification names for the changes of revisions B
+  and C are outside the project.
 
 ## Using the repository
 
@@ -129,9 +158,10 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | floorplan and placement of every level |
 | `make route gds` | clock trees, routing, the routed ECO stage and GDS of every level |
 | `make views-lane views-voxel` | the partitions' LEF and Liberty views, one corner a session |
-| `make signoff` | every level to GDS, the sign-off of each level, the own checks, then revision B |
+| `make signoff` | every level of every revision to GDS, the sign-off of each, the own checks and each revision's checks, as a graph within `SIGNOFF_CORES` (14); logs and wall times in `build/signoff_logs` |
 | `make revb` | revision B: the patched sources, their synthesis and the metal-only ECO of the lane and the top |
-| `make handoff` | the views of both revisions for chip integration, with a manifest, into `build/handoff` |
+| `make revc` | revision C: the patched sources, the metal-only ECO of the voxel partition and the top's merged GDS |
+| `make handoff` | the views of every revision for chip integration, with a manifest, into `build/handoff` |
 
 Make `build/` a link to a folder outside the checkout before your first run,
 because the databases are large. Each stage redoes itself when the content of
