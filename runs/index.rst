@@ -276,7 +276,7 @@ Areas are standard-cell area in um2 without the SRAMs.
    * - :doc:`r10_revision_c`
      - c524531
      - top, revision C
-     - whole sign-off in the clean build, FAIL on faults alone; see the record
+     - whole sign-off in the clean build, FAIL on faults alone; --release PASS at 45ebb89
      - +48.3
      - 0
      - +4.7

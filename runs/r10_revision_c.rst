@@ -170,7 +170,7 @@ Revision C's top is from its whole run in the clean build at commit c524531,
 which failed only ``faults`` (the revision B fault patch edits revision B's
 sources, which revision C's bench does not read; revision C now has its own
 copy, ``tests/faults/revc_ahb_okay.patch``), and from its ``--release`` run
-after that change (under way at the commit of this record).
+after that change (SIGNOFF PASS, 32 passed, at commit 45ebb89).
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +218,22 @@ after that change (under way at the commit of this record).
    * - Sign-off verdict, voxel partition and top
      - OPEN, OPEN (erratum E1 rows alone)
      - as revision A, OPEN
-     - PASS, FAIL on faults alone in the whole run, since fixed
+     - PASS, PASS with --release (the whole run failed faults alone, since fixed)
 
 The revision C top's recorded figures equal revision B's; its netlist and
 layout are revision B's, and the new voxel views did not move its worst paths. Not run on revision C: flat timing, the clock tree
 report, scan shift and idle power, which are made on revision A's layouts;
 revision C changes no clock net and no scan connection.
+
+Release runs::
+
+   SIGNOFF PASS gemlik_voxel-revc: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   PASS  slack        42 of 42 items passed, 80 s
+   PASS  frozen       7 of 7 items passed, 114 s
+   PASS  ir           2 of 2 items passed, 1104 s
+   PASS  drc          3 of 3 items passed, 1704 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 126 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gemlik_vms-revc: 32 passed; not applicable: antenna, rebuilt

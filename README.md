@@ -17,12 +17,12 @@ or DECERR in a beat behind the last voxel ends the frame with ERROR, as the
 interface's Frame section asks. Revisions A and B drop such an error and end
 the frame with DONE (erratum E1, [doc/interface.rst](doc/interface.rst)): they
 are not signed off against that clause, and their sign-off runs are OPEN with
-only the erratum rows of `signoff/pending`. Revision C's voxel partition gives SIGNOFF PASS in a whole run and with `--release`; its top's `--release` run is under way at this commit (runs/r10_revision_c.rst). Revision A's and revision B's lanes give SIGNOFF PASS. Figures below come from the runs that each names, and the commit of each is in runs/index.rst.
+only the erratum rows of `signoff/pending`. Revision C gives SIGNOFF PASS with `signoff run --release` at the voxel partition (30 passed) and the top (32 passed), and in a whole run at the voxel partition (runs/r10_revision_c.rst). Revision A's and revision B's lanes give SIGNOFF PASS. Figures below come from the runs that each names, and the commit of each is in runs/index.rst.
 
 | Release | Commit | Revisions | Sign-off |
 |---|---|---|---|
 | 1.0 | ec7e729 | A and B | SIGNOFF PASS with `--release` at every level of both, on the bench of that commit (runs/r09_release.rst); erratum E1 was found after it |
-| 1.1 | (not yet tagged) | C (voxel partition and merged top), with revision B's lane | voxel partition SIGNOFF PASS, whole and `--release`; top: whole run FAIL on faults alone (since fixed), `--release` run under way |
+| 1.1 | 45ebb89 (the sign-off runs' inputs; landed with this README) | C (voxel partition and merged top), with revision B's lane | SIGNOFF PASS with `--release` at the voxel partition and the top; whole run PASS at the voxel partition; the top's whole run in the clean build failed `faults` alone, fixed in 45ebb89 before its `--release` run |
 
 ## Targets and results
 
@@ -86,7 +86,7 @@ Closed:
 - Revision C (runs/r10_revision_c.rst): the fix in metal alone on revision A's
   voxel partition with three spare gates, proved equal to the patched RTL, no
   difference below M1 at the partition or in the merged top, and the change
-  script seen to stop on two bad databases. Its voxel partition gives SIGNOFF PASS in a whole run and with `--release`.
+  script seen to stop on two bad databases. SIGNOFF PASS with `--release` at both changed levels, and in a whole run at the voxel partition.
 - Erratum E1 is covered by the bench's `pass_end` run: 174 cases of SLVERR
   and DECERR at every pass end, 100 of which fail on revisions A and B and
   none on revision C. The first-voxel latency is stated in the plan (33
