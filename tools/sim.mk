@@ -29,7 +29,11 @@ SIM_XSTATE_SECONDS := 60
 .PHONY: bench-sim check-xstate
 
 # Elaborate once, then run every plusargs entry. A run passes when it exits 0
-# and its last line is BENCH PASS.
+# and its last line is BENCH PASS. SIM_BENCH_MISSES lists the runs known to fail
+# on these sources, as BENCH_MISSES does for make bench: each is reported as a
+# miss and not counted, and a listed run that passes fails the target. The
+# description's sources are revision A, whose pass_end run fails on erratum E1.
+SIM_BENCH_MISSES ?= pass_end
 bench-sim: $(SIM_DESIGN) $(SIM_RTL) $(SIM_BENCH_FILES) $(SIM_MODELS)
 	@test -n "$(SIM_RTL)" && test -n "$(SIM_BENCH_FILES)" && test -n "$(SIM_BENCH_TOP)" \
 	  && test -n "$(SIM_BENCH_SECONDS)" && test -n "$(SIM_TIMESCALE)" || \
@@ -42,7 +46,7 @@ bench-sim: $(SIM_DESIGN) $(SIM_RTL) $(SIM_BENCH_FILES) $(SIM_MODELS)
 	@echo "bench-sim: building $(SIM_BENCH_TOP)"
 	@$(SIM_ELAB) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH_FILES) --top $(SIM_BENCH_TOP) $(SIM_OPTIONS) \
 	  > $(SIM_BENCH_DIR)/build.log 2>&1 < /dev/null || { tail -40 $(SIM_BENCH_DIR)/build.log; exit 1; }
-	@failed=0; total=0; started=$$(date +%s%N); \
+	@failed=0; misses=0; total=0; started=$$(date +%s%N); \
 	while read -r run; do \
 	  name=$${run%% *}; name=$${name#+test=}; \
 	  log=$(SIM_BENCH_DIR)/$$name.log; \
@@ -53,8 +57,15 @@ bench-sim: $(SIM_DESIGN) $(SIM_RTL) $(SIM_BENCH_FILES) $(SIM_MODELS)
 	  last=$$(tail -n 1 $$log); \
 	  took=$$(awk -v begin=$$begin -v end=$$(date +%s%N) 'BEGIN { printf "%.1f", (end - begin) / 1e9 }'); \
 	  total=$$((total + 1)); \
-	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	  miss=0; for listed in $(SIM_BENCH_MISSES); do [ "$$listed" = "$$name" ] && miss=1; done; \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ $$miss -eq 1 ]; then \
+	    echo "bench-sim: $$name passed in $$took s, but it is listed in SIM_BENCH_MISSES"; \
+	    failed=$$((failed + 1)); \
+	  elif [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
 	    echo "bench-sim: $$name passed in $$took s"; \
+	  elif [ $$miss -eq 1 ] && [ $$code -ne 124 ]; then \
+	    echo "bench-sim: $$name failed in $$took s, a listed miss: $$(grep -m1 'BENCH FAIL' $$log || echo "$$last")"; \
+	    misses=$$((misses + 1)); \
 	  elif [ $$code -eq 124 ]; then \
 	    echo "bench-sim: $$name FAILED, timed out after $(SIM_BENCH_SECONDS) s"; \
 	    failed=$$((failed + 1)); \
@@ -65,7 +76,7 @@ bench-sim: $(SIM_DESIGN) $(SIM_RTL) $(SIM_BENCH_FILES) $(SIM_MODELS)
 	  grep '^FIGURE' $$log | sed "s/^/bench-sim: $$name /" || true; \
 	done < $(SIM_BENCH_DIR)/runs.txt; \
 	took=$$(awk -v begin=$$started -v end=$$(date +%s%N) 'BEGIN { printf "%.1f", (end - begin) / 1e9 }'); \
-	echo "bench-sim: $$((total - failed)) of $$total runs passed in $$took s"; \
+	echo "bench-sim: $$((total - failed - misses)) of $$total runs passed, $$misses listed misses, in $$took s"; \
 	[ $$failed -eq 0 ]
 
 # Four-state run from unknown registers and memories through both resets and
