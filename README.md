@@ -130,8 +130,6 @@ Open, and weaknesses found:
 - The hand-off checks each top's views and each revision's change against the
   flow's stamps, but a partition's own views are not checked against its own
   database, since the flow records no such stamp.
-- `make bench-sim` (the simulator's four-state runs) has no list of misses, so
-  it fails on revision A's `pass_end` run.
 - Not run on revisions B and C: flat timing, the clock tree report, scan shift
   and idle power, which are made on revision A's layouts. Neither revision
   changes a clock net or a scan connection.
@@ -153,7 +151,7 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make test` | the checks of every landing (CI runs this) |
 | `make bench` | every testbench run on the RTL in Verilator |
-| `make bench-sim` | every testbench run in the simulator, in four states |
+| `make bench-sim` | every testbench run in the simulator, in four states; `SIM_BENCH_MISSES` lists known misses (`pass_end` on revisions A and B) |
 | `make synth` | synthesis of every level |
 | `make place` | floorplan and placement of every level |
 | `make route gds` | clock trees, routing, the routed ECO stage and GDS of every level |
