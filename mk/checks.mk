@@ -4,8 +4,19 @@ include tools/tools.mk
 
 PYTHON ?= python3
 VERILATOR ?= verilator
-CHECKS := build/checks
+CHECKS ?= build/checks
 FAULTS := build/h_checks/faults
+
+# The levels that the checks read: revision A's by default. A revision's own checks
+# give its folders, its design description (for the activity of the idle check) and
+# the names of its sign-off runs (for the summed IR drop).
+CHECK_LANE ?= build/lane
+CHECK_VOXEL ?= build/voxel
+CHECK_TOP ?= build/top
+CHECK_DESIGN ?= designs/gemlik_vms.json
+IR_TOP ?= gemlik_vms
+IR_LANE ?= gemlik_lane
+IR_VOXEL ?= gemlik_voxel
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
 CHECK_MODELS := $(CHECKS)/models/cells.v tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv
@@ -28,36 +39,36 @@ $(CHECKS)/models/cells.v: scripts/cell_models.py
 check-scan: check-scan-lane check-scan-voxel check-scan-top
 
 check-scan-lane: $(CHECKS)/models/cells.v
-	$(SCAN_RUN) --netlist build/lane/final.v --top gemlik_lane --clocks clk_core --chains 8 \
+	$(SCAN_RUN) --netlist $(CHECK_LANE)/final.v --top gemlik_lane --clocks clk_core --chains 8 \
 	  --balance 0 1 2 3 4 5 6 7 --out $(CHECKS)/scan_lane
 
 check-scan-voxel: $(CHECKS)/models/cells.v
-	$(SCAN_RUN) --netlist build/voxel/final.v --top gemlik_voxel --clocks clk_core --chains 8 \
+	$(SCAN_RUN) --netlist $(CHECK_VOXEL)/final.v --top gemlik_voxel --clocks clk_core --chains 8 \
 	  --balance 0 1 2 3 4 5 6 7 --out $(CHECKS)/scan_voxel
 
 # The top's bench holds every partition's netlist, and the simulator takes about ten
 # minutes to build it.
 check-scan-top: $(CHECKS)/models/cells.v
-	$(SCAN_RUN) --netlist build/top/final.v --partitions build/lane/final.v build/voxel/final.v --top gemlik_vms \
+	$(SCAN_RUN) --netlist $(CHECK_TOP)/final.v --partitions $(CHECK_LANE)/final.v $(CHECK_VOXEL)/final.v --top gemlik_vms \
 	  --clocks clk_core hclk --chains 43 --balance 0 1 --timeout 1200 --out $(CHECKS)/scan_top
 
 # SLVT share of each level
 check-slvt:
-	$(PYTHON) scripts/check_slvt_share.py --netlist lane=build/lane/final.v voxel=build/voxel/final.v top=build/top/final.v
+	$(PYTHON) scripts/check_slvt_share.py --netlist lane=$(CHECK_LANE)/final.v voxel=$(CHECK_VOXEL)/final.v top=$(CHECK_TOP)/final.v
 
 # Flat timing of the top with its partitions
 check-flat:
-	$(PYTHON) scripts/check_flat_timing.py --top gemlik_vms --netlist build/top/final.v --spef build/top/final.spef \
-	  --partition build/lane/final.v:build/lane/final.spef:u_lane0,u_lane1,u_lane2,u_lane3 \
-	    build/voxel/final.v:build/voxel/final.spef:u_voxel \
+	$(PYTHON) scripts/check_flat_timing.py --top gemlik_vms --netlist $(CHECK_TOP)/final.v --spef $(CHECK_TOP)/final.spef \
+	  --partition $(CHECK_LANE)/final.v:$(CHECK_LANE)/final.spef:u_lane0,u_lane1,u_lane2,u_lane3 \
+	    $(CHECK_VOXEL)/final.v:$(CHECK_VOXEL)/final.spef:u_voxel \
 	  --mode func=constraints/gemlik_vms_func.sdc shift=constraints/gemlik_vms_shift.sdc \
 	  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib --platform $(PLATFORM_DIR) \
 	  --timer "$(PNR_RUN)" --threads $(TOOL_THREADS) --out $(CHECKS)/flat
 
 # IR drop of each partition added to the top's
 check-ir:
-	$(PYTHON) scripts/check_ir_sum.py --top $(SIGNOFF_REPORTS)/gemlik_vms/report.json \
-	  --partition lane=$(SIGNOFF_REPORTS)/gemlik_lane/report.json voxel=$(SIGNOFF_REPORTS)/gemlik_voxel/report.json
+	$(PYTHON) scripts/check_ir_sum.py --top $(SIGNOFF_REPORTS)/$(IR_TOP)/report.json \
+	  --partition lane=$(SIGNOFF_REPORTS)/$(IR_LANE)/report.json voxel=$(SIGNOFF_REPORTS)/$(IR_VOXEL)/report.json
 
 # Bad inputs, each of which must fail its check
 # The IR fault first runs on the clean reports, so that a missing report cannot pass it.
@@ -98,17 +109,17 @@ check-faults: $(CHECKS)/models/cells.v
 # typical corner in both of its windows.
 POWER := $(CHECKS)/power
 POWER_SIM := $(POWER)/sim/Vgemlik_vms_power_tb
-POWER_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/gemlik_vms.json"))["files"]))')
+POWER_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 POWER_TB := tb/models/fakeregfile_128x64.sv tb/models/ICGx2_ASAP7_75t_R.sv tb/gemlik_tb_memory.sv \
   tb/gemlik_tb_traffic.sv tb/gemlik_tb_voxel_sink.sv tb/gemlik_tb_ahb_manager.sv tb/gemlik_vms_tb.sv \
   tb/gemlik_vms_power_tb.sv
 POWER_RUN = $(PYTHON) scripts/check_idle_power.py --scope gemlik_vms_power_tb/bench/dut \
-  --level lane gemlik_lane build/lane/final.v build/lane/final.spef constraints/gemlik_lane_func.sdc \
+  --level lane gemlik_lane $(CHECK_LANE)/final.v $(CHECK_LANE)/final.spef constraints/gemlik_lane_func.sdc \
     u_lane0,u_lane1,u_lane2,u_lane3 \
-  --level voxel gemlik_voxel build/voxel/final.v build/voxel/final.spef constraints/gemlik_voxel_func.sdc u_voxel \
-  --level top gemlik_vms build/top/final.v build/top/final.spef constraints/gemlik_vms_func.sdc . \
-  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib build/lane/views/gemlik_lane_tt.lib \
-    build/voxel/views/gemlik_voxel_tt.lib \
+  --level voxel gemlik_voxel $(CHECK_VOXEL)/final.v $(CHECK_VOXEL)/final.spef constraints/gemlik_voxel_func.sdc u_voxel \
+  --level top gemlik_vms $(CHECK_TOP)/final.v $(CHECK_TOP)/final.spef constraints/gemlik_vms_func.sdc . \
+  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(CHECK_LANE)/views/gemlik_lane_tt.lib \
+    $(CHECK_VOXEL)/views/gemlik_voxel_tt.lib \
   --platform $(PLATFORM_DIR) --corner TT --timer "$(PNR_RUN)" --threads $(TOOL_THREADS)
 
 $(POWER_SIM): $(POWER_RTL) $(POWER_TB)
@@ -142,15 +153,15 @@ check-idle-power-fault: check-idle-power
 	@echo "faults: the idle check failed on both bad inputs"
 
 # Insertion delay, skew and balance of every level's clock trees
-TREE_LEVELS = --level lane build/lane/final.odb build/lane/final.spef constraints/gemlik_lane_func.sdc $(1) \
-  --level voxel build/voxel/final.odb build/voxel/final.spef constraints/gemlik_voxel_func.sdc clk_core
+TREE_LEVELS = --level lane $(CHECK_LANE)/final.odb $(CHECK_LANE)/final.spef constraints/gemlik_lane_func.sdc $(1) \
+  --level voxel $(CHECK_VOXEL)/final.odb $(CHECK_VOXEL)/final.spef constraints/gemlik_voxel_func.sdc clk_core
 TREE_RUN = $(PYTHON) scripts/report_clock_tree.py --top top --top-module gemlik_vms \
   --partition u_lane0=lane u_lane1=lane u_lane2=lane u_lane3=lane u_voxel=voxel \
-  --netlist lane=build/lane/final.v voxel=build/voxel/final.v top=build/top/final.v \
-  --view lane=build/lane/views/gemlik_lane_ss.lib voxel=build/voxel/views/gemlik_voxel_ss.lib \
+  --netlist lane=$(CHECK_LANE)/final.v voxel=$(CHECK_VOXEL)/final.v top=$(CHECK_TOP)/final.v \
+  --view lane=$(CHECK_LANE)/views/gemlik_lane_ss.lib voxel=$(CHECK_VOXEL)/views/gemlik_voxel_ss.lib \
   --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   --platform $(PLATFORM_DIR) --corner SS --timer "$(PNR_RUN)" --threads $(TOOL_THREADS)
-TREE_TOP = --level top build/top/final.odb build/top/final.spef constraints/gemlik_vms_func.sdc clk_core,hclk
+TREE_TOP = --level top $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.spef constraints/gemlik_vms_func.sdc clk_core,hclk
 
 check-clock-tree:
 	$(TREE_RUN) $(call TREE_LEVELS,clk_core) $(TREE_TOP) --out $(CHECKS)/clock_tree
@@ -163,7 +174,7 @@ check-clock-tree-fault:
 	  --out $(CHECKS)/clock_tree_fault/lane_hclk > $(CHECKS)/clock_tree_fault/lane_hclk.txt 2>&1
 	grep 'FAIL lane exited .*no clock hclk' $(CHECKS)/clock_tree_fault/lane_hclk.txt
 	@echo "faults: the voxel level left out"
-	! $(TREE_RUN) --level lane build/lane/final.odb build/lane/final.spef constraints/gemlik_lane_func.sdc clk_core \
+	! $(TREE_RUN) --level lane $(CHECK_LANE)/final.odb $(CHECK_LANE)/final.spef constraints/gemlik_lane_func.sdc clk_core \
 	  $(TREE_TOP) --out $(CHECKS)/clock_tree_fault/no_voxel > $(CHECKS)/clock_tree_fault/no_voxel.txt 2>&1
 	grep 'FAIL partition u_voxel names level voxel, which is not given' $(CHECKS)/clock_tree_fault/no_voxel.txt
 	@echo "faults: the clock tree report failed on both bad inputs"

@@ -33,11 +33,15 @@ SIGNOFF_GRAPH := \
   revc-top@4:revb-top,revc-voxel \
   signoff-vms-revc@8:revc-top,signoff-lane-revb,signoff-voxel-revc,signoff-vms-revb,revc-src \
   checks-revc@4:revc-top,revc-src \
-  signoff-own@4:signoff-top
+  own-revb@4:revb-top,revb-src \
+  own-revc@4:revc-top,revc-src \
+  signoff-own@4:signoff-top \
+  ir-revb@1:signoff-vms-revb,signoff-lane-revb \
+  ir-revc@1:signoff-vms-revc,signoff-voxel-revc,signoff-lane-revb
 
 .PHONY: signoff signoff-revb build-lane build-voxel build-top signoff-lane signoff-voxel signoff-top signoff-own \
   signoff-lane-revb signoff-vms-revb checks-revb signoff-revc signoff-voxel-revc signoff-vms-revc checks-revc \
-  check-utilization check-spares
+  own-revb own-revc ir-revb ir-revc check-utilization check-spares
 
 signoff:
 	$(PYTHON) scripts/run_checks.py --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS) $(SIGNOFF_GRAPH)
@@ -92,7 +96,24 @@ signoff-vms-revb:
 	$(SIGNOFF_RUN) signoff/gemlik_vms_revb.toml
 
 signoff-revb:
-	$(PYTHON) scripts/run_checks.py checks-revb signoff-lane-revb signoff-vms-revb
+	$(PYTHON) scripts/run_checks.py checks-revb signoff-lane-revb signoff-vms-revb own-revb ir-revb
+
+# Own checks of a revision's routed levels: scan shift through every chain, SLVT share,
+# flat timing, clock trees and idle power, made as for revision A on the revision's
+# netlists, parasitics and views, and the idle activity of its own RTL. The summed IR
+# drop reads the revision's sign-off reports, so it waits for its runs.
+REV_OWN := check-scan check-slvt check-flat check-clock-tree check-idle-power
+REVB_CHECK_ENV := CHECKS=build/checks_revb CHECK_LANE=build/revb/lane CHECK_TOP=build/revb/top \
+  CHECK_DESIGN=designs/gemlik_vms_revb.json IR_LANE=gemlik_lane-revb IR_TOP=gemlik_vms-revb
+REVC_CHECK_ENV := CHECKS=build/checks_revc CHECK_LANE=build/revb/lane CHECK_VOXEL=build/revc/voxel \
+  CHECK_TOP=build/revb/top CHECK_DESIGN=designs/gemlik_vms_revc.json IR_LANE=gemlik_lane-revb \
+  IR_VOXEL=gemlik_voxel-revc IR_TOP=gemlik_vms-revc
+
+own-revb:
+	$(REVB_CHECK_ENV) $(PYTHON) scripts/run_checks.py $(REV_OWN)
+
+ir-revb:
+	$(REVB_CHECK_ENV) $(MAKE) --no-print-directory check-ir
 
 # Revision C: the metal-only ECO of the voxel partition on revision B, the top's GDS
 # merged again, its own sign-off of the partition and the top, and its checks
@@ -106,4 +127,10 @@ signoff-vms-revc:
 	$(SIGNOFF_RUN) signoff/gemlik_vms_revc.toml
 
 signoff-revc:
-	$(PYTHON) scripts/run_checks.py checks-revc signoff-voxel-revc signoff-vms-revc
+	$(PYTHON) scripts/run_checks.py checks-revc signoff-voxel-revc signoff-vms-revc own-revc ir-revc
+
+own-revc:
+	$(REVC_CHECK_ENV) $(PYTHON) scripts/run_checks.py $(REV_OWN)
+
+ir-revc:
+	$(REVC_CHECK_ENV) $(MAKE) --no-print-directory check-ir

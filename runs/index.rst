@@ -295,3 +295,14 @@ Areas are standard-cell area in um2 without the SRAMs.
      -
      -
      -
+   * - :doc:`r12_release_1_1`
+     - 3ffd8be
+     - every level, revisions B and C
+     - own checks of revisions B and C (scan, SLVT, flat timing, clock trees, idle power, summed IR)
+     - +23.6 (flat)
+     - 0
+     - +5.7 (flat)
+     - 0
+     - 0
+     -
+     -

@@ -221,9 +221,10 @@ after that change (SIGNOFF PASS, 32 passed, at commit 45ebb89).
      - PASS, PASS with --release (the whole run failed faults alone, since fixed)
 
 The revision C top's recorded figures equal revision B's; its netlist and
-layout are revision B's, and the new voxel views did not move its worst paths. Not run on revision C: flat timing, the clock tree
-report, scan shift and idle power, which are made on revision A's layouts;
-revision C changes no clock net and no scan connection.
+layout are revision B's, and the new voxel views did not move its worst paths. Flat timing, the clock tree
+report, scan shift, SLVT share and idle power of revision C were not run with
+this record; they were run later on revision C's own levels and all pass
+(r12_release_1_1).
 
 Release runs::
 

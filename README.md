@@ -40,17 +40,17 @@ estimates.
 |---|---|---|---|---|---|
 | clk_core setup at SS, 30 ps uncertainty | 1.0 GHz | lane +80.1 ps (estimate, SRAM views), voxel +29.7 ps, top +48.4 ps | lane +80.1 ps, top +48.3 ps | voxel +29.7 ps, top +48.3 ps | sign-off slack, r07, r08, r10 |
 | clk_core hold at FF, 8 ps uncertainty | positive | lane +11.6 ps, voxel +11.9 ps, top +4.7 ps | lane +11.7 ps, top +4.7 ps | voxel +11.9 ps, top +4.7 ps | sign-off slack |
-| Flat timing across the hierarchy | met | setup +23.6 ps, hold +5.7 ps, both modes at SS and FF | not run | not run | `make check-flat` |
+| Flat timing across the hierarchy | met | setup +23.6 ps, hold +5.7 ps, both modes at SS and FF | setup +23.6 ps, hold +5.7 ps | setup +23.6 ps, hold +5.7 ps | `make check-flat`; `make own-revb`, `make own-revc` (r12) |
 | hclk | 400 MHz, 75 ps setup uncertainty | met | met | met | sign-off slack |
-| Modes | functional, scan shift at 100 MHz | both timed at every corner; every chain shifts | both timed | both timed; no scan connection changed | sign-off; `make check-scan` |
+| Modes | functional, scan shift at 100 MHz | both timed at every corner; every chain shifts | both timed; every chain shifts | both timed; every chain shifts | sign-off; `make check-scan`, `make own-revb`, `make own-revc` |
 | Port budgets | memory 550 ps, voxels 400 ps, AHB 1,250 ps | met | met | met | sign-off sdc, slack |
-| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 19.8 ps, top 32.4 ps (clk_core) and 31.2 ps (hclk); levels within 19.2 ps | clock tree frozen | clock tree frozen | `make check-clock-tree` |
+| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 19.8 ps, top 32.4 ps (clk_core) and 31.2 ps (hclk); levels within 19.2 ps | clock nets unchanged; top 32.7 ps and 31.5 ps, levels within 18.8 ps | as revision B | `make check-clock-tree`; `make own-revb`, `make own-revc` (r12) |
 | Outlines | lane 12,720, voxel 14,200, top 83,100 um2 at most | 12,719, 14,196, 83,077 um2 | the same | the same | sign-off goals |
 | Utilization | lanes 52%, voxel 58% | sized at 52.5% and 58.4%; 57.7% and 70.1% routed | the same | the same | `make check-utilization` |
 | Layers | lane M1-M6, voxel M1-M5, top M1-M7 | as specified | as specified | as specified | sign-off routing |
-| Static IR drop (estimate) | 1.0% in a partition, 1.5% at the top, 2.5% summed | lane 0.62%, voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.62%, top 1.02% VDD and 0.94% VSS | voxel 0.09%, top 1.02% VDD and 0.94% VSS; not summed (`make check-ir` reads revision A's reports) | sign-off ir; `make check-ir` |
+| Static IR drop (estimate) | 1.0% in a partition, 1.5% at the top, 2.5% summed | lane 0.62%, voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.62%, top 1.02% VDD and 0.94% VSS; summed 1.63% | voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | sign-off ir; `make check-ir`, `make ir-revb`, `make ir-revc` |
 | SLVT share | at most 28% | lane 7.3%, voxel 2.3%, top 3.9% | the same cells | the same cells | `make check-slvt` |
-| Idle power | at most 15% of full load | 3.3% (1.27 mW of 38.2 mW, standard cells, TT) | not run | not run | `make check-idle-power` |
+| Idle power | at most 15% of full load | 3.3% (1.27 mW of 38.2 mW, standard cells, TT) | 3.3% (1.273 of 38.236 mW) | 3.3% (1.273 of 38.237 mW) | `make check-idle-power`; `make own-revb`, `make own-revc` (r12) |
 | Spare cells | 2% of cell area, every clock, 30 um reach | lane 2.83%, voxel 2.53%, top 3.81%; worst reach 10.4, 9.3, 27.1 um | 32 gates used in the lane, 13 at the top | 3 more gates in the voxel partition (101 of 104 clusters whole) | `build/*/reports/final_spares.txt`, r08, r10 |
 | Pass 0 rate | 950 beats per 1,000 cycles | 1000 | 1000 | 1000 | bench workload run |
 | Merge rate | 950 entries per 1,000 cycles | 951 on the workload (951 to 969 over 20 scan seeds); 439 on Morton-ordered input | 951 on the workload (goal 951); 662 on Morton-ordered input (goal 640) | as revision B (the same goals) | bench runs, r06 |
@@ -80,6 +80,10 @@ Closed:
   four-state reset check, flat timing, clock trees, utilization, SLVT share,
   spare cells, idle power and the summed IR drop. Each has a bad input that it
   is seen to fail on.
+  Revisions B and C get scan shift, SLVT share, flat timing, clock trees and
+  idle power on their own netlists, parasitics, views and RTL activity
+  (`make own-revb`, `make own-revc`), and the summed IR drop from their own
+  sign-off reports (`make ir-revb`, `make ir-revc`); all pass (r12).
 - Revision B: both changes in metal alone, proved equal to the patched RTL, no
   difference below M1 in the merged top; its lane gives SIGNOFF PASS and its
   top is OPEN with erratum E1's rows alone (runs/r08_revision_b.rst).
@@ -130,9 +134,6 @@ Open, and weaknesses found:
 - The hand-off checks each top's views and each revision's change against the
   flow's stamps, but a partition's own views are not checked against its own
   database, since the flow records no such stamp.
-- Not run on revisions B and C: flat timing, the clock tree report, scan shift
-  and idle power, which are made on revision A's layouts. Neither revision
-  changes a clock net or a scan connection.
 - The lane's `cut` run starts a pass over a busy lane, which the top never
   does; it tests the lane's own pass-start clearing.
 - The top's hold slack at FF is +4.7 ps, against about +12 ps before the
