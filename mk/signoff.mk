@@ -12,7 +12,8 @@ SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_RECORD),--record) -j $(SIGNOFF_JOBS)
 # the cores that it keeps busy and the targets that it waits for. The partitions are
 # built and judged side by side, the top after both, and a revision's partition run
 # goes beside a top run; no two top runs share the machine. The order of the list is
-# the order in which ready targets start, longest path first. The patched sources
+# the order in which ready targets start, longest path first. Revision C's partition
+# and top get a release run each after their whole run. The patched sources
 # of revisions B and C are made first, since their sign-off runs read them while
 # their checks run.
 SIGNOFF_CORES ?= 14
@@ -30,18 +31,20 @@ SIGNOFF_GRAPH := \
   checks-revb@4:revb-top,revb-src \
   revc-voxel@4:build-voxel \
   signoff-voxel-revc@6:revc-voxel,revc-src \
+  release-voxel-revc@6:signoff-voxel-revc \
   revc-top@4:revb-top,revc-voxel \
-  signoff-vms-revc@8:revc-top,signoff-lane-revb,signoff-voxel-revc,signoff-vms-revb,revc-src \
+  signoff-vms-revc@8:revc-top,signoff-lane-revb,release-voxel-revc,signoff-vms-revb,revc-src \
+  release-vms-revc@8:signoff-vms-revc \
   checks-revc@4:revc-top,revc-src \
   own-revb@4:revb-top,revb-src \
   own-revc@4:revc-top,revc-src \
   signoff-own@4:signoff-top \
   ir-revb@1:signoff-vms-revb,signoff-lane-revb \
-  ir-revc@1:signoff-vms-revc,signoff-voxel-revc,signoff-lane-revb
+  ir-revc@1:release-vms-revc,release-voxel-revc,signoff-lane-revb
 
 .PHONY: signoff signoff-revb build-lane build-voxel build-top signoff-lane signoff-voxel signoff-top signoff-own \
   signoff-lane-revb signoff-vms-revb checks-revb signoff-revc signoff-voxel-revc signoff-vms-revc checks-revc \
-  own-revb own-revc ir-revb ir-revc check-utilization check-spares
+  own-revb own-revc ir-revb ir-revc release-voxel-revc release-vms-revc check-utilization check-spares
 
 signoff:
 	$(PYTHON) scripts/run_checks.py --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS) $(SIGNOFF_GRAPH)
@@ -127,7 +130,22 @@ signoff-vms-revc:
 	$(SIGNOFF_RUN) signoff/gemlik_vms_revc.toml
 
 signoff-revc:
-	$(PYTHON) scripts/run_checks.py checks-revc signoff-voxel-revc signoff-vms-revc own-revc ir-revc
+	$(PYTHON) scripts/run_checks.py checks-revc signoff-voxel-revc release-voxel-revc signoff-vms-revc \
+	  release-vms-revc own-revc ir-revc
+
+# Release runs of revision C, after its whole runs: the release bars, with nothing open,
+# and the figures compared with runs/signoff.csv. A run empties its report folder, which
+# the top's levels check reads, so the partition's release run goes before the top's
+# whole run. A release run cannot record, so it stops when SIGNOFF_RECORD is set.
+SIGNOFF_RELEASE = $(SIGNOFF) run --release -j $(SIGNOFF_JOBS)
+
+release-voxel-revc:
+	@test -z "$(SIGNOFF_RECORD)" || { echo "$@: a release run compares with runs/signoff.csv and cannot record; run it without SIGNOFF_RECORD"; exit 1; }
+	$(SIGNOFF_RELEASE) signoff/gemlik_voxel_revc.toml
+
+release-vms-revc:
+	@test -z "$(SIGNOFF_RECORD)" || { echo "$@: a release run compares with runs/signoff.csv and cannot record; run it without SIGNOFF_RECORD"; exit 1; }
+	$(SIGNOFF_RELEASE) signoff/gemlik_vms_revc.toml
 
 own-revc:
 	$(REVC_CHECK_ENV) $(PYTHON) scripts/run_checks.py $(REV_OWN)

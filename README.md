@@ -157,7 +157,7 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | floorplan and placement of every level |
 | `make route gds` | clock trees, routing, the routed ECO stage and GDS of every level |
 | `make views-lane views-voxel` | the partitions' LEF and Liberty views, one corner a session |
-| `make signoff` | every level of every revision to GDS, the sign-off of each, the own checks and each revision's checks, as a graph within `SIGNOFF_CORES` (14); logs and wall times in `build/signoff_logs` |
+| `make signoff` | every level of every revision to GDS, the sign-off of each, revision C's release runs, the own checks of every revision and each revision's checks, as a graph within `SIGNOFF_CORES` (14); logs and wall times in `build/signoff_logs` |
 | `make revb` | revision B: the patched sources, their synthesis and the metal-only ECO of the lane and the top |
 | `make revc` | revision C: the patched sources, the metal-only ECO of the voxel partition and the top's merged GDS |
 | `make handoff` | the views of every revision for chip integration, with a manifest, into `build/handoff` |
