@@ -181,7 +181,22 @@ figure that ``make check-idle-power`` measures on the design, not on mutants.
        ``counts`` run has several) kills it with a check that these pins keep
        their values from the previous frame's ``irq`` for three cycles after
        the sequencer leaves its idle state. AXI leaves a payload undefined
-       while its valid is low, so that check tests no requirement.
+       while its valid is low, so that check tests no requirement. A port
+       check that the payloads hold from ``irq`` until their valid next
+       rises was tried on the bench's twelve runs of revision A (on commit
+       3a76706, not kept): the design itself fails it, since ``mem_wdata``
+       and ``mem_wstrb`` change with ``mem_wvalid`` low 11 cycles after the
+       START write, and the AR payload with ``mem_arvalid`` low about 40
+       cycles after it, in nine of the twelve runs. The mutant
+       differs only in which value those pins show while undefined. Its
+       effect that the plan does state, a partition clock that runs while no
+       pass runs, is inside the block: ``make check-xstate`` and
+       ``make check-idle-power`` see the design's partition clocks stop, but
+       the sign-off's mutation check runs only the bench, and the same bench
+       also runs on the netlists, where the gate sits flattened as
+       ``\u_clock_gate.u_cell`` inside the partition's module, so one
+       hierarchical name cannot watch it in both. Mutant 20 stays a
+       survivor.
    * - 94
      - top
      - ``voxel_refill`` line 419
