@@ -57,3 +57,15 @@ The wiring was seen to fail on a missing level: ``make check-flat`` with
 ``flat: FAIL build/revc/missing/final.v is missing``. Each check's own bad
 inputs are those of revision A's ``check-faults`` and its companions, which
 are not run again per revision.
+
+Hand-off of three revisions
+---------------------------
+
+``make handoff HANDOFF_JOBS=1 TOOL_THREADS=1`` in the incremental build, on
+commit 6c25f6d, added revision C to a hand-off folder that held revisions A
+and B: every level's inputs present, each changed level's views and layouts
+in agreement with the flow's stamps ("revc/voxel: views and layouts agree",
+"revc/top: views and layouts agree"), revision C's top timed in sessions of
+one corner each, and a manifest of 81 files (1,464.3 MB) over nine levels, in
+64 s. Revisions A's and B's levels were judged unchanged by content and not
+built again.
