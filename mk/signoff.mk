@@ -13,7 +13,9 @@ SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_RECORD),--record) -j $(SIGNOFF_JOBS)
 # built and judged side by side, the top after both, and a revision's partition run
 # goes beside a top run; no two top runs share the machine. The order of the list is
 # the order in which ready targets start, longest path first. Revision C's partition
-# and top get a release run each after their whole run. The patched sources
+# and top get a release run each after their whole run. The revisions' own checks
+# wait for the voxel partition's run, as the top's run does, so that the top's run,
+# listed first, takes its cores before them. The patched sources
 # of revisions B and C are made first, since their sign-off runs read them while
 # their checks run.
 SIGNOFF_CORES ?= 14
@@ -36,8 +38,8 @@ SIGNOFF_GRAPH := \
   signoff-vms-revc@8:revc-top,signoff-lane-revb,release-voxel-revc,signoff-vms-revb,revc-src \
   release-vms-revc@8:signoff-vms-revc \
   checks-revc@4:revc-top,revc-src \
-  own-revb@4:revb-top,revb-src \
-  own-revc@4:revc-top,revc-src \
+  own-revb@4:revb-top,revb-src,signoff-voxel \
+  own-revc@4:revc-top,revc-src,signoff-voxel \
   signoff-own@4:signoff-top \
   ir-revb@1:signoff-vms-revb,signoff-lane-revb \
   ir-revc@1:release-vms-revc,release-voxel-revc,signoff-lane-revb
