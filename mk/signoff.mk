@@ -13,9 +13,11 @@ SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_RECORD),--record) -j $(SIGNOFF_JOBS)
 # built and judged side by side, the top after both, and a revision's partition run
 # goes beside a top run; no two top runs share the machine. The order of the list is
 # the order in which ready targets start, longest path first. Revision C's partition
-# and top get a release run each after their whole run. The revisions' own checks
-# wait for the voxel partition's run, as the top's run does, so that the top's run,
-# listed first, takes its cores before them. The patched sources
+# and top get a release run each after their whole run. The checks and own checks
+# of revisions B and C wait for revision A's top run to end and fill the cores
+# beside the later top runs: started earlier, they took the cores that revision A's
+# top run needed once its partitions were judged, and every top run behind it
+# started later. The patched sources
 # of revisions B and C are made first, since their sign-off runs read them while
 # their checks run.
 SIGNOFF_CORES ?= 14
@@ -30,16 +32,16 @@ SIGNOFF_GRAPH := \
   revb-top@4:build-top,revb-lane \
   signoff-lane-revb@6:revb-lane,revb-src \
   signoff-vms-revb@8:revb-top,signoff-lane-revb,signoff-voxel,revb-src \
-  checks-revb@4:revb-top,revb-src \
+  checks-revb@4:revb-top,revb-src,signoff-top \
   revc-voxel@4:build-voxel \
   signoff-voxel-revc@6:revc-voxel,revc-src \
   release-voxel-revc@6:signoff-voxel-revc \
   revc-top@4:revb-top,revc-voxel \
   signoff-vms-revc@8:revc-top,signoff-lane-revb,release-voxel-revc,signoff-vms-revb,revc-src \
   release-vms-revc@8:signoff-vms-revc \
-  checks-revc@4:revc-top,revc-src \
-  own-revb@4:revb-top,revb-src,signoff-voxel \
-  own-revc@4:revc-top,revc-src,signoff-voxel \
+  checks-revc@4:revc-top,revc-src,signoff-top \
+  own-revb@4:revb-top,revb-src,signoff-top \
+  own-revc@4:revc-top,revc-src,signoff-top \
   signoff-own@4:signoff-top \
   ir-revb@1:signoff-vms-revb,signoff-lane-revb \
   ir-revc@1:release-vms-revc,release-voxel-revc,signoff-lane-revb
