@@ -306,3 +306,14 @@ Areas are standard-cell area in um2 without the SRAMs.
      - 0
      -
      -
+   * - :doc:`r12_release_1_1`
+     - 3a76706
+     - every level, three revisions
+     - make signoff from a clean checkout, start to end, with revision C's release runs: 25 of 25 targets passed in 11,710 s
+     - +29.7 (voxel, revision C)
+     - 0
+     - +4.7 (top)
+     - 0
+     - 0
+     -
+     -

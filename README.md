@@ -17,12 +17,19 @@ or DECERR in a beat behind the last voxel ends the frame with ERROR, as the
 interface's Frame section asks. Revisions A and B drop such an error and end
 the frame with DONE (erratum E1, [doc/interface.rst](doc/interface.rst)): they
 are not signed off against that clause, and their sign-off runs are OPEN with
-only the erratum rows of `signoff/pending`. Revision C gives SIGNOFF PASS with `signoff run --release` at the voxel partition (30 passed) and the top (32 passed), and in a whole run at the voxel partition (runs/r10_revision_c.rst). Revision A's and revision B's lanes give SIGNOFF PASS. Figures below come from the runs that each names, and the commit of each is in runs/index.rst.
+only the erratum rows of `signoff/pending`. One `make signoff` from a clean
+checkout of commit 3a76706 (runs/r12_release_1_1.rst, 11,710 s, 25 of 25
+targets passed) gave revision C SIGNOFF PASS in whole runs and with
+`--release` at the voxel partition and the top, revision A's and revision B's
+lanes SIGNOFF PASS, revision A's voxel partition and both earlier tops SIGNOFF
+OPEN with the erratum rows (and, at the tops, `levels`) alone, and every own
+check passing. Later commits change the graph's order and the documents, not
+what it builds or judges. Figures below come from the runs that each names, and the commit of each is in runs/index.rst.
 
 | Release | Commit | Revisions | Sign-off |
 |---|---|---|---|
 | 1.0 | ec7e729 | A and B | SIGNOFF PASS with `--release` at every level of both, on the bench of that commit (runs/r09_release.rst); erratum E1 was found after it |
-| 1.1 | 45ebb89 (the sign-off runs' inputs; landed with this README) | C (voxel partition and merged top), with revision B's lane | SIGNOFF PASS with `--release` at the voxel partition and the top; whole run PASS at the voxel partition; the top's whole run in the clean build failed `faults` alone, fixed in 45ebb89 before its `--release` run |
+| 1.1 | 45ebb89 (design, layouts and sign-off configurations); signed off from a clean checkout of 3a76706 | C (voxel partition and merged top), with revision B's lane | SIGNOFF PASS in whole runs and with `--release` at the voxel partition and the top, in one clean `make signoff` (runs/r12_release_1_1.rst) |
 
 ## Targets and results
 
@@ -31,8 +38,10 @@ corner (FF), with 5% OCV. Each figure names the run that made it: the whole
 `signoff run` of each level (recorded in [runs/signoff.csv](runs/signoff.csv)
 and [runs/index.rst](runs/index.rst)) or an own check of `make signoff`.
 Revision A's figures come from the layouts of commit 853e673 and revision B's
-from commit c405982, both reproduced byte for byte by the clean run of
-runs/r11_clean_signoff.rst; revision C's come from the runs of runs/r10_revision_c.rst.
+from commit c405982, and revision C's from the runs of
+runs/r10_revision_c.rst; the clean runs of runs/r11_clean_signoff.rst
+(revisions A and B) and runs/r12_release_1_1.rst (all three, commit 3a76706)
+rebuilt those layouts byte for byte in DEF and reproduced the figures.
 Figures that rest on the SRAM's typical-only timing and power views are
 estimates.
 
@@ -90,7 +99,9 @@ Closed:
 - Revision C (runs/r10_revision_c.rst): the fix in metal alone on revision A's
   voxel partition with three spare gates, proved equal to the patched RTL, no
   difference below M1 at the partition or in the merged top, and the change
-  script seen to stop on two bad databases. SIGNOFF PASS with `--release` at both changed levels, and in a whole run at the voxel partition.
+  script seen to stop on two bad databases. SIGNOFF PASS in whole runs and
+  with `--release` at both changed levels, in one clean `make signoff`
+  (runs/r12_release_1_1.rst).
 - Erratum E1 is covered by the bench's `pass_end` run: 174 cases of SLVERR
   and DECERR at every pass end, 100 of which fail on revisions A and B and
   none on revision C. The first-voxel latency is stated in the plan (33
@@ -98,7 +109,13 @@ Closed:
 - The four surviving mutants are argued beside their changes in
   [doc/design_review.rst](doc/design_review.rst).
 - `make signoff` runs as a graph within 14 cores: the partitions side by side,
-  then each revision's partition run beside a top run. A clean checkout built every layout byte for byte as the incremental build did and reproduced every recorded figure of revisions A and B (runs/r11_clean_signoff.rst); the graph reached the end of revision B in 5,593 s against 4 h 36 min serially. That run met two faults of the graph, since fixed, and the targets behind them ran again in pieces, so no single clean run of the final commit is recorded.
+  then each revision's partition run beside a top run, with revision C's
+release runs after its whole runs. One clean run of commit 3a76706 went from
+start to end in 11,710 s with every target passing, built every DEF and
+netlist byte for byte as the incremental build did, and reproduced every
+recorded figure (runs/r12_release_1_1.rst). Its revision A top run started
+888 s late, behind revision B's and C's checks; the graph now runs those after
+it, which has not yet been timed from a clean checkout.
 - Hand-off: `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, the
   netlist, SPEF and the SDC of each mode for every level of the three
   revisions, from a table of revisions and levels, with a manifest
