@@ -145,6 +145,21 @@ the two gates of ``finish`` that read the inverter onto it. The inverter stays,
 with no load. The register's own hold logic and the scan input that it drives
 keep the QN.
 
+.. image:: ../doc/images/voxel_revc.png
+   :alt: Revision C's voxel partition with the three spare gates and their ten nets highlighted
+   :width: 240
+
+.. image:: ../doc/images/voxel_revc_close.png
+   :alt: Close view of the same gates and nets
+   :width: 480
+
+The pictures show revision C's voxel partition, whole and close to the change,
+with only the cells drawn and the three gates and the ten nets on their pins
+highlighted (``make pictures-revc``, ``flow/eco/picture_revc.tcl``, from
+``build/revc/voxel/final.def``; the script stops unless exactly three gates
+drive the ``revc_*`` nets, and on revision A's DEF it stopped with "0 gates drive revc_* nets"). The nets reach from the gates in the upper left
+to the seven registers and the two gates of ``finish``.
+
 .. list-table::
    :header-rows: 1
 
