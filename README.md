@@ -147,7 +147,9 @@ Open, and weaknesses found:
 - Surviving mutants: at the top 20 and 94, in the voxel partition 28 and 107.
   94, 28 and 107 change no top output (doc/design_review.rst). 20 changes
   only write payload pins while their valid is low, which AXI leaves
-  undefined, so no test is written for it.
+  undefined: a port check that the payloads hold between frames fails on the
+  design itself, and the partition clock that the mutant leaves running is
+  seen only by own checks, which the mutation check does not run.
 - The hand-off checks each top's views and each revision's change against the
   flow's stamps, but a partition's own views are not checked against its own
   database, since the flow records no such stamp.
@@ -157,6 +159,9 @@ Open, and weaknesses found:
   clock balance, and flat hold is +5.7 ps.
 - The approvals that the specification names for the changes of revisions B
   and C are outside the project.
+- The graph of `make signoff` as it now stands (revisions' checks after
+  revision A's top run) has not been run from a clean checkout; the recorded
+  clean run is of commit 3a76706, whose graph builds and judges the same.
 
 ## Using the repository
 
