@@ -299,4 +299,5 @@ CI
 
 ``.ci/run`` in a fresh clone of commit 0306cdb with an empty HOME passed in
 9 min 53 s (``5 passed, 0 failed``: ci-design, ci-function, ci-flow, ci-equiv,
-ci-early).
+ci-early), and again on commit 3a76c63, with the pictures' make file and
+the documents of this record, in 10 min 32 s.
