@@ -1,0 +1,33 @@
+# Gemlik-VMS lane partition: the specification's limits at the 8533 speed grade
+kind = "block"
+kit = "asap7"
+cells = 46000
+
+# Core clock, the LPDDR5X-8533 command clock (1.0667 GHz), at the slow corner
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.9375
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Static IR drop: the specification's 2.5% per rail is shared as 1.0% in
+# each partition and 1.5% at the top, whose grid carries the current of all
+# five partitions. The SRAM's Liberty states its own power, about 4.4 mW on
+# the workload, above the specification's 2 mW estimate, so none is added.
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Outline at RTL freeze: the frozen cells and SRAMs at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12720
