@@ -1,0 +1,13 @@
+# Lane partition routed ECO
+
+source flow/lane_8533/setup.tcl
+
+# Load the routed layout, timed against the built tree
+read_kit_corners $netlist [dict create SS $sram_libs FF $sram_libs]
+read_db $stage_dir/route.odb
+set_kit_rules
+set ::clock_tree_built 1
+read_checked_sdc $sdc
+set_propagated_clock [all_clocks]
+
+source flow/common/eco.tcl

@@ -1,0 +1,45 @@
+# Top level detailed route
+
+source flow/top_8533/setup.tcl
+
+# Load the global routes, timed against the built tree
+read_kit_corners $netlist $partition_corner_libs
+read_db $stage_dir/groute.odb
+set_kit_rules
+set ::clock_tree_built 1
+read_checked_sdc $sdc
+set_propagated_clock [all_clocks]
+
+source flow/common/route.tcl
+
+# Touch up the trees on the extracted wires
+# Groups more than 15 ps ahead of each clock's latest group get one more buffer,
+# which takes up what the global routes misjudged.
+source flow/common/clock_balance.tcl
+source flow/top_8533/clock_balance.tcl
+read_spef $stage_dir/route.spef
+set partition_latencies [read_partition_latencies [list \
+  gemlik_lane build/lane_8533/views/gemlik_lane_clock.txt gemlik_voxel build/voxel_8533/views/gemlik_voxel_clock.txt] clk_core]
+set added [touch_up_clock_sinks {clk_core hclk} slow $partition_latencies 15 3 $stage_dir/route.spef \
+  $bottom_layer $top_layer $stage_dir/reports/route_drc.rpt]
+
+# Repair the hold that the later clocks took
+# A margin of 5 ps left flat hold at +5.7 ps and flat setup as it was.
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 5.0} {
+  incr added [routed_edit {repair_timing -hold -hold_margin 5} $bottom_layer $top_layer \
+    $stage_dir/reports/route_drc.rpt $stage_dir/route.spef]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# Save the touched-up layout
+if {$added > 0} {
+  check_placement -verbose
+  check_supplies {VDD VSS}
+  check_macros
+  write_db $stage_dir/route.odb
+  write_def $stage_dir/route.def
+  puts "route: saved $stage_dir/route.odb with $added cells added or resized"
+}
