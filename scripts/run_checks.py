@@ -8,9 +8,11 @@ In graph mode a target starts once every target that it names after ':' has
 ended, passed or failed, and while the cores of the running targets leave room
 for its own. A failed target does not stop the rest, so one run lists every
 miss. Each target's output goes to DIR/TARGET.log, and DIR/times.txt gets the
-start, end and wall time of each.
+start, end and wall time of each, its processor time, the mean number of cores
+that it kept busy and the peak memory of its largest process.
 """
 import argparse
+import os
 import subprocess
 import sys
 import time
@@ -58,7 +60,7 @@ def run_graph(specs, cores, logs):
             sys.exit(f"run_checks.py: {name} needs {need} cores of {cores}")
     logs.mkdir(parents=True, exist_ok=True)
     times = open(logs / "times.txt", "w")
-    times.write("target\tcores\tstart_s\tend_s\twall_s\tresult\n")
+    times.write("target\tcores\tstart_s\tend_s\twall_s\tcpu_s\tmean_cores\tpeak_gb\tresult\n")
     began = time.time()
     waiting = list(specs)
     running = {}
@@ -80,15 +82,21 @@ def run_graph(specs, cores, logs):
             sys.exit(f"run_checks.py: nothing can start: {stuck}")
         time.sleep(2)
         for name, (process, need, start, log) in list(running.items()):
-            code = process.poll()
-            if code is None:
+            pid, status, usage = os.wait4(process.pid, os.WNOHANG)
+            if pid == 0:
                 continue
+            code = os.waitstatus_to_exitcode(status)
+            process.returncode = code
             log.close()
             end = time.time()
             result = "passed" if code == 0 else f"FAILED (exit {code})"
             ended[name] = code
             del running[name]
-            times.write(f"{name}\t{need}\t{start - began:.0f}\t{end - began:.0f}\t{end - start:.0f}\t{result}\n")
+            cpu = usage.ru_utime + usage.ru_stime
+            mean = cpu / max(end - start, 1.0)
+            peak = usage.ru_maxrss / 1024 / 1024
+            times.write(f"{name}\t{need}\t{start - began:.0f}\t{end - began:.0f}\t{end - start:.0f}\t{cpu:.0f}\t"
+                        f"{mean:.1f}\t{peak:.1f}\t{result}\n")
             times.flush()
             print(f"check: {name} {result} in {end - start:.0f} s, log {logs / (name + '.log')}", flush=True)
             if code != 0:
@@ -96,7 +104,7 @@ def run_graph(specs, cores, logs):
                 for line in tail:
                     print(f"  {name}: {line}", flush=True)
     total = time.time() - began
-    times.write(f"all\t{cores}\t0\t{total:.0f}\t{total:.0f}\t-\n")
+    times.write(f"all\t{cores}\t0\t{total:.0f}\t{total:.0f}\t-\t-\t-\t-\n")
     times.close()
     print(f"check: whole run took {total:.0f} s", flush=True)
     passed = [name for name in names if ended[name] == 0]
