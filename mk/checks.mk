@@ -17,6 +17,10 @@ CHECK_DESIGN ?= designs/gemlik_vms.json
 IR_TOP ?= gemlik_vms
 IR_LANE ?= gemlik_lane
 IR_VOXEL ?= gemlik_voxel
+CHECK_SDC_LANE ?= constraints/gemlik_lane_func.sdc
+CHECK_SDC_VOXEL ?= constraints/gemlik_voxel_func.sdc
+CHECK_SDC_TOP ?= constraints/gemlik_vms_func.sdc
+CHECK_SDC_TOP_SHIFT ?= constraints/gemlik_vms_shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
 CHECK_MODELS := $(CHECKS)/models/cells.v tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv
@@ -61,7 +65,7 @@ check-flat:
 	$(PYTHON) scripts/check_flat_timing.py --top gemlik_vms --netlist $(CHECK_TOP)/final.v --spef $(CHECK_TOP)/final.spef \
 	  --partition $(CHECK_LANE)/final.v:$(CHECK_LANE)/final.spef:u_lane0,u_lane1,u_lane2,u_lane3 \
 	    $(CHECK_VOXEL)/final.v:$(CHECK_VOXEL)/final.spef:u_voxel \
-	  --mode func=constraints/gemlik_vms_func.sdc shift=constraints/gemlik_vms_shift.sdc \
+	  --mode func=$(CHECK_SDC_TOP) shift=$(CHECK_SDC_TOP_SHIFT) \
 	  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib --platform $(PLATFORM_DIR) \
 	  --timer "$(PNR_RUN)" --threads $(TOOL_THREADS) --out $(CHECKS)/flat
 
@@ -114,10 +118,10 @@ POWER_TB := tb/models/fakeregfile_128x64.sv tb/models/ICGx2_ASAP7_75t_R.sv tb/ge
   tb/gemlik_tb_traffic.sv tb/gemlik_tb_voxel_sink.sv tb/gemlik_tb_ahb_manager.sv tb/gemlik_vms_tb.sv \
   tb/gemlik_vms_power_tb.sv
 POWER_RUN = $(PYTHON) scripts/check_idle_power.py --scope gemlik_vms_power_tb/bench/dut \
-  --level lane gemlik_lane $(CHECK_LANE)/final.v $(CHECK_LANE)/final.spef constraints/gemlik_lane_func.sdc \
+  --level lane gemlik_lane $(CHECK_LANE)/final.v $(CHECK_LANE)/final.spef $(CHECK_SDC_LANE) \
     u_lane0,u_lane1,u_lane2,u_lane3 \
-  --level voxel gemlik_voxel $(CHECK_VOXEL)/final.v $(CHECK_VOXEL)/final.spef constraints/gemlik_voxel_func.sdc u_voxel \
-  --level top gemlik_vms $(CHECK_TOP)/final.v $(CHECK_TOP)/final.spef constraints/gemlik_vms_func.sdc . \
+  --level voxel gemlik_voxel $(CHECK_VOXEL)/final.v $(CHECK_VOXEL)/final.spef $(CHECK_SDC_VOXEL) u_voxel \
+  --level top gemlik_vms $(CHECK_TOP)/final.v $(CHECK_TOP)/final.spef $(CHECK_SDC_TOP) . \
   --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(CHECK_LANE)/views/gemlik_lane_tt.lib \
     $(CHECK_VOXEL)/views/gemlik_voxel_tt.lib \
   --platform $(PLATFORM_DIR) --corner TT --timer "$(PNR_RUN)" --threads $(TOOL_THREADS)
@@ -153,15 +157,15 @@ check-idle-power-fault: check-idle-power
 	@echo "faults: the idle check failed on both bad inputs"
 
 # Insertion delay, skew and balance of every level's clock trees
-TREE_LEVELS = --level lane $(CHECK_LANE)/final.odb $(CHECK_LANE)/final.spef constraints/gemlik_lane_func.sdc $(1) \
-  --level voxel $(CHECK_VOXEL)/final.odb $(CHECK_VOXEL)/final.spef constraints/gemlik_voxel_func.sdc clk_core
+TREE_LEVELS = --level lane $(CHECK_LANE)/final.odb $(CHECK_LANE)/final.spef $(CHECK_SDC_LANE) $(1) \
+  --level voxel $(CHECK_VOXEL)/final.odb $(CHECK_VOXEL)/final.spef $(CHECK_SDC_VOXEL) clk_core
 TREE_RUN = $(PYTHON) scripts/report_clock_tree.py --top top --top-module gemlik_vms \
   --partition u_lane0=lane u_lane1=lane u_lane2=lane u_lane3=lane u_voxel=voxel \
   --netlist lane=$(CHECK_LANE)/final.v voxel=$(CHECK_VOXEL)/final.v top=$(CHECK_TOP)/final.v \
   --view lane=$(CHECK_LANE)/views/gemlik_lane_ss.lib voxel=$(CHECK_VOXEL)/views/gemlik_voxel_ss.lib \
   --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   --platform $(PLATFORM_DIR) --corner SS --timer "$(PNR_RUN)" --threads $(TOOL_THREADS)
-TREE_TOP = --level top $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.spef constraints/gemlik_vms_func.sdc clk_core,hclk
+TREE_TOP = --level top $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.spef $(CHECK_SDC_TOP) clk_core,hclk
 
 check-clock-tree:
 	$(TREE_RUN) $(call TREE_LEVELS,clk_core) $(TREE_TOP) --out $(CHECKS)/clock_tree
@@ -174,7 +178,7 @@ check-clock-tree-fault:
 	  --out $(CHECKS)/clock_tree_fault/lane_hclk > $(CHECKS)/clock_tree_fault/lane_hclk.txt 2>&1
 	grep 'FAIL lane exited .*no clock hclk' $(CHECKS)/clock_tree_fault/lane_hclk.txt
 	@echo "faults: the voxel level left out"
-	! $(TREE_RUN) --level lane $(CHECK_LANE)/final.odb $(CHECK_LANE)/final.spef constraints/gemlik_lane_func.sdc clk_core \
+	! $(TREE_RUN) --level lane $(CHECK_LANE)/final.odb $(CHECK_LANE)/final.spef $(CHECK_SDC_LANE) clk_core \
 	  $(TREE_TOP) --out $(CHECKS)/clock_tree_fault/no_voxel > $(CHECKS)/clock_tree_fault/no_voxel.txt 2>&1
 	grep 'FAIL partition u_voxel names level voxel, which is not given' $(CHECKS)/clock_tree_fault/no_voxel.txt
 	@echo "faults: the clock tree report failed on both bad inputs"

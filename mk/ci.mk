@@ -23,11 +23,14 @@ ci-flow: place-lane
 # Equivalence of the placed lane netlist with the RTL
 ci-equiv: equiv-lane-place
 
-# Constraints and taps of every level before routing
-ci-early: place-lane synth-voxel synth-top
+# Constraints and taps of every level before routing, of release 1.1 and the 8533 grade
+ci-early: place-lane synth-voxel synth-top place-lane_8533 synth-voxel_8533 synth-top_8533
 	$(SIGNOFF) run signoff/gemlik_lane.toml --early build/lane/place.def --out $(CI_OUT)/early_lane
 	$(SIGNOFF) run signoff/gemlik_voxel.toml --early build/voxel/synth.v --out $(CI_OUT)/early_voxel
 	$(SIGNOFF) run signoff/gemlik_vms.toml --early build/top/synth.v --out $(CI_OUT)/early_top
+	$(SIGNOFF) run signoff/gemlik_lane_8533.toml --early build/lane_8533/place.def --out $(CI_OUT)/early_lane_8533
+	$(SIGNOFF) run signoff/gemlik_voxel_8533.toml --early build/voxel_8533/synth.v --out $(CI_OUT)/early_voxel_8533
+	$(SIGNOFF) run signoff/gemlik_vms_8533.toml --early build/top_8533/synth.v --out $(CI_OUT)/early_top_8533
 
 test:
 	$(PYTHON) scripts/run_checks.py ci-design ci-function ci-flow ci-equiv ci-early

@@ -9,49 +9,72 @@ SIGNOFF_RECORD ?=
 SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_RECORD),--record) -j $(SIGNOFF_JOBS)
 
 # The whole run is a graph of make targets within SIGNOFF_CORES. Each target names
-# the cores that it keeps busy and the targets that it waits for. The partitions are
-# built and judged side by side, the top after both, and a revision's partition run
-# goes beside a top run; no two top runs share the machine. The order of the list is
-# the order in which ready targets start, longest path first. Revision C's partition
-# and top get a release run each after their whole run. The checks and own checks
-# of revisions B and C wait for revision A's top run to end and fill the cores
-# beside the later top runs: started earlier, they took the cores that revision A's
-# top run needed once its partitions were judged, and every top run behind it
-# started later. The patched sources
-# of revisions B and C are made first, since their sign-off runs read them while
-# their checks run.
+# the cores that it keeps busy on average, as measured in the graph's times.txt, and
+# the targets that it waits for. The order of the list is the order in which ready
+# targets start, longest path first.
+#
+# make signoff builds every revision and the 8533 grade, compares the released
+# revisions' sign-off inputs with those of their signed runs, and signs off the grade
+# with its release runs and own checks. The released revisions' runs and own checks
+# are in make signoff-released, which a change to their inputs calls for: then
+# check-released fails and names what changed.
 SIGNOFF_CORES ?= 14
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
-SIGNOFF_GRAPH := \
+SIGNOFF_BUILDS := \
   revb-src@1 revc-src@1 \
+  build-voxel-8533@4 build-lane-8533@4 \
   build-voxel@4 build-lane@4 \
+  build-top-8533@4:build-lane-8533,build-voxel-8533 \
   build-top@4:build-lane,build-voxel \
-  signoff-voxel@6:build-voxel signoff-lane@6:build-lane \
   revb-lane@4:build-lane \
-  signoff-top@8:build-top,signoff-lane,signoff-voxel \
-  revb-top@4:build-top,revb-lane \
-  signoff-lane-revb@6:revb-lane,revb-src \
-  signoff-vms-revb@8:revb-top,signoff-lane-revb,signoff-voxel,revb-src \
-  checks-revb@4:revb-top,revb-src,signoff-top \
   revc-voxel@4:build-voxel \
-  signoff-voxel-revc@6:revc-voxel,revc-src \
-  release-voxel-revc@6:signoff-voxel-revc \
-  revc-top@4:revb-top,revc-voxel \
-  signoff-vms-revc@8:revc-top,signoff-lane-revb,release-voxel-revc,signoff-vms-revb,revc-src \
-  release-vms-revc@8:signoff-vms-revc \
-  checks-revc@4:revc-top,revc-src,signoff-top \
-  own-revb@4:revb-top,revb-src,signoff-top \
-  own-revc@4:revc-top,revc-src,signoff-top \
-  signoff-own@4:signoff-top \
+  revb-top@4:build-top,revb-lane \
+  revc-top@4:revb-top,revc-voxel
+SIGNOFF_GRAPH := $(SIGNOFF_BUILDS) \
+  release-voxel-8533@4:build-voxel-8533,revc-voxel \
+  release-lane-8533@3:build-lane-8533,revb-lane \
+  release-vms-8533@4:build-top-8533,release-lane-8533,release-voxel-8533,revb-top \
+  own-8533@4:build-top-8533 \
+  checks-8533@4:build-top-8533,revc-src \
+  check-released@1:revc-top,revb-src,revc-src \
+  ir-8533@1:release-vms-8533
+
+# The released revisions: revision A's and B's whole runs, revision C's release runs,
+# which judge the same items as its whole runs, and every revision's checks. The
+# partition's release run goes before the top's, whose levels check reads its report.
+SIGNOFF_RELEASED_GRAPH := $(SIGNOFF_BUILDS) \
+  signoff-voxel@4:build-voxel signoff-lane@3:build-lane \
+  signoff-top@4:build-top,signoff-lane,signoff-voxel \
+  signoff-lane-revb@3:revb-lane,revb-src \
+  release-voxel-revc@4:revc-voxel,revc-src \
+  signoff-vms-revb@4:revb-top,signoff-lane-revb,signoff-voxel,revb-src \
+  release-vms-revc@4:revc-top,signoff-lane-revb,release-voxel-revc,revc-src \
+  checks-revb@4:revb-top,revb-src \
+  checks-revc@4:revc-top,revc-src \
+  signoff-own@4:build-top \
+  own-revb@4:revb-top,revb-src \
+  own-revc@4:revc-top,revc-src \
   ir-revb@1:signoff-vms-revb,signoff-lane-revb \
   ir-revc@1:release-vms-revc,release-voxel-revc,signoff-lane-revb
 
-.PHONY: signoff signoff-revb build-lane build-voxel build-top signoff-lane signoff-voxel signoff-top signoff-own \
-  signoff-lane-revb signoff-vms-revb checks-revb signoff-revc signoff-voxel-revc signoff-vms-revc checks-revc \
-  own-revb own-revc ir-revb ir-revc release-voxel-revc release-vms-revc check-utilization check-spares
-
 signoff:
 	$(PYTHON) scripts/run_checks.py --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS) $(SIGNOFF_GRAPH)
+
+signoff-released:
+	$(PYTHON) scripts/run_checks.py --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS)_released $(SIGNOFF_RELEASED_GRAPH)
+
+# Inputs of the released sign-off runs
+# Each configuration's files, design, RTL, bench, views, pending and recorded rows are
+# hashed, a GDS without its header dates, and compared with runs/released_inputs.txt.
+RELEASED_CONFIGS := signoff/gemlik_lane.toml signoff/gemlik_voxel.toml signoff/gemlik_vms.toml \
+  signoff/gemlik_lane_revb.toml signoff/gemlik_vms_revb.toml signoff/gemlik_voxel_revc.toml signoff/gemlik_vms_revc.toml
+
+check-released:
+	$(PYTHON) scripts/signoff_inputs.py check runs/released_inputs.txt $(RELEASED_CONFIGS) || \
+	  { echo "check-released: a released revision's inputs changed; run make signoff-released"; exit 1; }
+
+released-inputs:
+	$(PYTHON) scripts/signoff_inputs.py write runs/released_inputs.txt $(RELEASED_CONFIGS)
 
 # Layouts, GDS and views of each level, and the top's feed points
 build-lane:

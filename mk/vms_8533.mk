@@ -81,3 +81,51 @@ check-feed-8533: build/top_8533/power_sources.toml
 	@cmp $< signoff/gemlik_vms_sources.toml && echo "feed: the grade's top has release 1.1's feed points"
 
 -include tools/grade.mk tools/latency.mk
+
+# Sign-off of the grade
+# Each level's figures are recorded in runs/signoff.csv by a whole run with --record;
+# the graph then runs the release bars alone, which judge the same items and compare
+# the figures with that record.
+release-lane-8533:
+	$(SIGNOFF_RELEASE) signoff/gemlik_lane_8533.toml
+
+release-voxel-8533:
+	$(SIGNOFF_RELEASE) signoff/gemlik_voxel_8533.toml
+
+release-vms-8533:
+	$(SIGNOFF_RELEASE) signoff/gemlik_vms_8533.toml
+
+record-8533:
+	$(SIGNOFF) run --record -j $(SIGNOFF_JOBS) signoff/gemlik_lane_8533.toml
+	$(SIGNOFF) run --record -j $(SIGNOFF_JOBS) signoff/gemlik_voxel_8533.toml
+	$(SIGNOFF) run --record -j $(SIGNOFF_JOBS) signoff/gemlik_vms_8533.toml
+
+# Own checks of the grade's routed levels
+# The same checks as revision A's, on the grade's netlists, parasitics, views and
+# constraints, and the four-state reset check on the grade's RTL.
+GRADE_CHECK_ENV := CHECKS=build/checks_8533 CHECK_LANE=build/lane_8533 CHECK_VOXEL=build/voxel_8533 \
+  CHECK_TOP=build/top_8533 CHECK_DESIGN=designs/gemlik_vms_8533.json \
+  CHECK_SDC_LANE=constraints/gemlik_lane_8533_func.sdc CHECK_SDC_VOXEL=constraints/gemlik_voxel_8533_func.sdc \
+  CHECK_SDC_TOP=constraints/gemlik_vms_8533_func.sdc CHECK_SDC_TOP_SHIFT=constraints/gemlik_vms_8533_shift.sdc \
+  IR_LANE=gemlik_lane_8533 IR_VOXEL=gemlik_voxel_8533 IR_TOP=gemlik_vms_8533 \
+  SIM_DESIGN=designs/gemlik_vms_8533.json SIM_BENCH_DIR=build/sim_8533
+GRADE_OWN := check-xstate check-scan check-slvt check-flat check-clock-tree check-idle-power \
+  check-utilization-8533 check-spares-8533
+
+.PHONY: release-lane-8533 release-voxel-8533 release-vms-8533 record-8533 own-8533 ir-8533 checks-8533
+.PHONY: check-utilization-8533 check-spares-8533
+
+own-8533:
+	$(GRADE_CHECK_ENV) $(PYTHON) scripts/run_checks.py $(GRADE_OWN)
+
+ir-8533:
+	$(GRADE_CHECK_ENV) $(MAKE) --no-print-directory check-ir
+
+# Utilization at the floorplan and after routing, in release 1.1's outlines
+check-utilization-8533:
+	$(PYTHON) scripts/check_utilization.py --lef $(KIT_LEFS) $(SRAM_LEF) \
+	  --level lane 52 build/lane_8533/floorplan.def build/lane_8533/final.def \
+	  --level voxel 58 build/voxel_8533/floorplan.def build/voxel_8533/final.def
+
+check-spares-8533: $(foreach level,$(GRADE_LEVELS),build/$(level)/reports/final_spares.txt)
+	@grep -H "as planned" $^
