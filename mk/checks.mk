@@ -27,7 +27,8 @@ CHECK_MODELS := $(CHECKS)/models/cells.v tb/models/ICGx2_ASAP7_75t_R.sv tb/model
 SCAN_RUN = $(PYTHON) scripts/check_scan_chains.py --models $(CHECK_MODELS) --simulator "$(VERILATOR)" --threads $(TOOL_THREADS)
 SIGNOFF_REPORTS ?= build/signoff
 
-.PHONY: checks check-models check-scan check-scan-lane check-scan-voxel check-scan-top check-slvt check-ir check-flat check-faults
+.PHONY: checks check-models check-scan check-scan-lane check-scan-voxel check-scan-top check-scan-faults check-slvt check-ir
+.PHONY: check-flat check-faults
 .PHONY: check-idle-power check-idle-power-fault check-clock-tree check-clock-tree-fault
 
 checks: check-scan check-slvt check-flat check-ir
@@ -50,11 +51,37 @@ check-scan-voxel: $(CHECKS)/models/cells.v
 	$(SCAN_RUN) --netlist $(CHECK_VOXEL)/final.v --top gemlik_voxel --clocks clk_core --chains 8 \
 	  --balance 0 1 2 3 4 5 6 7 --out $(CHECKS)/scan_voxel
 
-# The top's bench holds every partition's netlist, and the simulator takes about ten
-# minutes to build it.
+# The top's bench holds only the scan paths of the top and its five partitions,
+# about 68,000 cells. The time-out is derived from the slowest build seen on this
+# kind of machine, 104 s with other checks running. That is multiplied by 2.5 for
+# the slowest machines of the kind and then doubled, giving 520 s, which is
+# rounded up to 600 s.
 check-scan-top: $(CHECKS)/models/cells.v
 	$(SCAN_RUN) --netlist $(CHECK_TOP)/final.v --partitions $(CHECK_LANE)/final.v $(CHECK_VOXEL)/final.v --top gemlik_vms \
-	  --clocks clk_core hclk --chains 43 --balance 0 1 --timeout 1200 --out $(CHECKS)/scan_top
+	  --clocks clk_core hclk --chains 43 --balance 0 1 --timeout 600 --out $(CHECKS)/scan_top
+
+# Bad inputs of the scan check, each failing for its own reason
+# The second is seen only in the shift itself, and the third stands in for a
+# simulator build that hangs.
+check-scan-faults: $(CHECKS)/models/cells.v
+	@mkdir -p $(FAULTS)
+	@echo "faults: lane chain cut at one scan input"
+	awk '/^ SDFHx1_ASAP7_75t_R/ {flop = 1} flop && /\.SI\(/ && ++seen == 500 {sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)")} /;$$/ {flop = 0} {print}' \
+	  build/lane/final.v > $(FAULTS)/lane_broken_chain.v
+	! $(SCAN_RUN) --netlist $(FAULTS)/lane_broken_chain.v --top gemlik_lane --clocks clk_core --chains 8 \
+	  --out $(FAULTS)/scan_lane > $(FAULTS)/scan_lane.txt
+	grep 'FAIL gemlik_lane chain .* leads to nothing' $(FAULTS)/scan_lane.txt
+	@echo "faults: lane flop with its scan enable tied low"
+	awk '/^ SDFHx1_ASAP7_75t_R/ {flop = 1} flop && /\.SE\(/ && ++seen == 500 {sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)")} /;$$/ {flop = 0} {print}' \
+	  build/lane/final.v > $(FAULTS)/lane_scan_enable.v
+	! $(SCAN_RUN) --netlist $(FAULTS)/lane_scan_enable.v --top gemlik_lane --clocks clk_core --chains 8 \
+	  --out $(FAULTS)/scan_enable > $(FAULTS)/scan_enable.txt
+	grep 'scan: chain [0-7] BROKEN' $(FAULTS)/scan_enable.txt
+	@echo "faults: lane bench build that never ends"
+	! $(SCAN_RUN) --simulator "sh -c 'sleep 3600 & wait' hang" --timeout 10 --netlist build/lane/final.v \
+	  --top gemlik_lane --clocks clk_core --chains 8 --out $(FAULTS)/scan_hang > $(FAULTS)/scan_hang.txt
+	grep 'FAIL sh timed out after 10 s' $(FAULTS)/scan_hang.txt
+	@echo "faults: the scan check failed on every bad input"
 
 # SLVT share of each level
 check-slvt:
@@ -76,13 +103,8 @@ check-ir:
 
 # Bad inputs, each of which must fail its check
 # The IR fault first runs on the clean reports, so that a missing report cannot pass it.
-check-faults: $(CHECKS)/models/cells.v
+check-faults: check-scan-faults
 	@mkdir -p $(FAULTS)
-	@echo "faults: lane chain cut at one scan input"
-	awk '/^ SDFHx1_ASAP7_75t_R/ {flop = 1} flop && /\.SI\(/ && ++seen == 500 {sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)")} /;$$/ {flop = 0} {print}' \
-	  build/lane/final.v > $(FAULTS)/lane_broken_chain.v
-	! $(SCAN_RUN) --netlist $(FAULTS)/lane_broken_chain.v --top gemlik_lane --clocks clk_core --chains 8 \
-	  --out $(FAULTS)/scan_lane
 	@echo "faults: lane gates swapped to SLVT"
 	sed -E 's/(INVx[0-9p]+|BUFx[0-9p]+[a-z]*|NAND2x[0-9p]+|NOR2x[0-9p]+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' \
 	  build/lane/final.v > $(FAULTS)/lane_slvt.v

@@ -8,7 +8,9 @@ import subprocess
 import sys
 
 MODULE = re.compile(r"^module\s+(\S+?)\s*\(", re.M)
-OUTPUT = re.compile(r"^\s*output\s+(?:\[[^\]]*\]\s*)?([^;]+);", re.M)
+OUTPUT = re.compile(r"\boutput\s+(?:(?:logic|wire|reg|signed)\s+)*(?:\[[^\]]*\]\s*)?"
+                    r"([A-Za-z_]\w*(?:\s*,\s*[A-Za-z_]\w*)*)")
+KEYWORDS = {"input", "output", "inout", "logic", "wire", "reg", "signed"}
 
 
 def fail(message):
@@ -21,13 +23,18 @@ def model_outputs(path):
     with open(path) as source:
         text = source.read()
     outputs = {}
+    text = re.sub(r"//[^\n]*", " ", text)
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     for chunk in text.split("endmodule")[:-1]:
         match = MODULE.search(chunk)
         if not match:
             continue
+
+        # read output declarations in the header or the body
         names = set()
         for declaration in OUTPUT.findall(chunk):
             names.update(name.strip() for name in declaration.split(","))
+        names -= KEYWORDS
         outputs[match.group(1)] = names
     return outputs
 

@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import shlex
+import signal
 import subprocess
 import sys
 import time
@@ -14,6 +15,7 @@ import gate_netlist
 from cell_models import model_outputs
 
 SCAN_FLOP = re.compile(r"^SDFH")
+CLOCK_GATE = re.compile(r"^ICG")
 EXTRA_CYCLES = 256
 
 
@@ -205,16 +207,31 @@ endmodule
         target.write(text)
 
 
+# Leave the functional inputs of the chain cells out of the bench
+# A scan flop shifts from SI while scan_en is high, and a clock gate must pass
+# the clock on its SE pin alone, so D and ENA are tied low.
+def cut_pin(cell, pin):
+    return (pin == "D" and SCAN_FLOP.match(cell)) or (pin == "ENA" and CLOCK_GATE.match(cell))
+
+
+# Run a step in its own process group
+# The simulator build starts make and the compiler below it, so a time-out ends
+# the whole group rather than leave them running.
 def run(command, log, timeout, cwd=None):
     started = time.time()
     with open(log, "w") as output:
         try:
-            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd)
-        except subprocess.TimeoutExpired:
-            fail(f"{command[0]} timed out after {timeout} s, see {log}")
+            process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, cwd=cwd,
+                                       start_new_session=True)
         except FileNotFoundError:
             fail(f"{command[0]} is not installed")
-    return result.returncode, time.time() - started
+        try:
+            code = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            fail(f"{command[0]} timed out after {timeout} s, see {log}")
+    return code, time.time() - started
 
 
 def main():
@@ -263,12 +280,7 @@ def main():
                 empty.add(cell)
     for cell in empty:
         outputs[cell] = set()
-    stub_path = os.path.join(args.out, "physical_cells.v")
-    with open(stub_path, "w") as stub:
-        stub.write("// Cells without pins\n\n")
-        for cell in sorted(empty):
-            stub.write(f"module {cell};\nendmodule\n\n")
-    print(f"scan: {len(empty)} cells without pins get empty models")
+    print(f"scan: {len(empty)} kinds of cell without pins are left out")
 
     # Trace every chain
     try:
@@ -307,6 +319,25 @@ def main():
         if max(lengths) - min(lengths) > 1:
             failures.append(f"chains {args.balance} differ by {max(lengths) - min(lengths)} flops")
 
+    # Cut every level to the cells that shift the chains
+    started = time.time()
+    try:
+        cone = gate_netlist.fan_in_cone(modules, args.top, gate_netlist.port_bits(top, "scan_out"),
+                                        tracer.outputs_of, cut_pin)
+    except gate_netlist.NetlistError as error:
+        fail(f"the scan paths of {args.top} are not cut out: {error}")
+    for name, module in cone.items():
+        kinds = {}
+        for cell, _, _ in module.instances:
+            kind = "partition" if cell in modules else "scan flop" if SCAN_FLOP.match(cell) else \
+                "clock gate" if CLOCK_GATE.match(cell) else "other"
+            kinds[kind] = kinds.get(kind, 0) + 1
+        counts = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+        print(f"scan: {name} keeps {len(module.instances)} of {len(modules[name].instances)} cells ({counts})")
+    cone_path = os.path.join(args.out, "scan_paths.v")
+    gate_netlist.write_netlist(cone_path, list(cone.values()))
+    print(f"scan: wrote {cone_path} ({os.path.getsize(cone_path) / 1e6:.1f} MB) in {time.time() - started:.1f} s")
+
     # Build the shift bench
     bench = os.path.join(args.out, "scan_shift_tb.sv")
     write_bench(bench, top, chains, set(args.clocks))
@@ -314,7 +345,7 @@ def main():
     command = shlex.split(args.simulator) + [
         "--binary", "--timing", "-j", str(args.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--top-module", "scan_shift_tb", "-Mdir", build_dir, "-o", "scan_shift",
-        *args.models, stub_path, args.netlist, *args.partitions, bench]
+        *args.models, cone_path, bench]
     print(f"scan: building the bench of {args.top}")
     code, took = run(command, os.path.join(args.out, "build.log"), args.timeout)
     if code != 0:
