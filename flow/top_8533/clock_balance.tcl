@@ -76,11 +76,43 @@ proc report_clock_groups {clock groups} {
   }
 }
 
+# Find the clock gate that drives a group and nothing else
+# The walk goes up from the group's net through buffers that drive nothing else.
+proc sole_clock_gate {block net count} {
+  set current [$block findNet $net]
+  while {$current ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != $count} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set current [[$driver findITerm A] getNet]
+    set count 1
+  }
+  return ""
+}
+
 # Put a buffer between each early group and its net
 # The buffer is sized to the group, and the smallest goes to a small, nearly balanced
 # group. On a routed layout it stands amid the group's pins, so that the long wire
 # stays on the tree's own driver. Spare flops are held from repair, so their hold is
-# lifted for the insertion.
+# lifted for the insertion. A group that a clock gate drives alone is delayed ahead of
+# its gate instead: the gate's enable then has the later clock too, where an enable
+# from a port missed setup against the gate's early clock.
 proc delay_clock_groups {clock round groups {at_pins 0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -93,6 +125,10 @@ proc delay_clock_groups {clock round groups {at_pins 0}} {
       set master BUFx4_ASAP7_75t_R
     } else {
       set master BUFx2_ASAP7_75t_R
+    }
+    set gate [sole_clock_gate $block $net [llength $pins]]
+    if {$gate ne ""} {
+      set pins [get_pins "[$gate getName]/CLK"]
     }
     set held {}
     set x 0.0
@@ -179,8 +215,8 @@ proc count_violations {report} {
 
 # Edit the routed layout and route the changes again
 # Only new and resized cells move: every placed cell is locked while they are
-# legalized. The nets of those cells are routed again in detail, and the layout is
-# extracted again.
+# legalized. The nets of those cells, and the nets that a removed buffer joined, are
+# routed again in detail, and the layout is extracted again.
 proc routed_edit {script bottom_layer top_layer drc_report spef} {
   global platform
   set block [ord::get_db_block]
@@ -188,11 +224,20 @@ proc routed_edit {script bottom_layer top_layer drc_report spef} {
   global_route -start_incremental
   set masters {}
   set locked {}
+  set buffer_nets {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [$inst getName]
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict lappend buffer_nets [$inst getName] [$net getName]
+        }
+      }
     }
   }
   uplevel 1 $script
@@ -207,8 +252,9 @@ proc routed_edit {script bottom_layer top_layer drc_report spef} {
     }
   }
   detailed_placement
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }
@@ -225,7 +271,24 @@ proc routed_edit {script bottom_layer top_layer drc_report spef} {
       }
     }
   }
-  puts "route: [llength $changed] cells added or resized, [llength $nets] nets routed again"
+  set removed 0
+  dict for {name net_names} $buffer_nets {
+    if {[$block findInst $name] ne "NULL"} {
+      continue
+    }
+    incr removed
+    foreach net_name $net_names {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && $net ni $nets} {
+        lappend nets $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  puts "route: [llength $changed] cells added or resized, $removed buffers removed, [llength $nets] nets routed again"
   global_route -end_incremental
   file delete $drc_report
   detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
@@ -274,4 +337,51 @@ proc touch_up_clock_sinks {clocks corner latencies tolerance rounds spef bottom_
   }
   puts "clock: early groups left after $rounds touch-ups"
   return $added
+}
+
+# Find hold buffers that paths missing setup can do without
+# Hold repair before the balance and the touch-ups padded some paths for clock arrivals
+# that moved later, so they carry more delay than hold needs. A hold buffer on a path
+# that misses setup is taken when the worst hold path through it keeps the margin at
+# each corner, after its own delay and those of buffers already taken before the same
+# endpoint.
+proc spare_hold_buffers {corners margin} {
+  set taken {}
+  set spent {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {![string match hold* $name] || $name in $taken} {
+        continue
+      }
+      set costs {}
+      foreach corner $corners {
+        set hold [lindex [find_timing_paths -path_delay min -through $pin -corner $corner] 0]
+        set previous ""
+        set delay 0.0
+        foreach hold_point [get_property $hold points] {
+          if {[get_property $hold_point pin] eq $pin && $previous ne ""} {
+            set delay [expr {[get_property $hold_point arrival] - [get_property $previous arrival]}]
+          }
+          set previous $hold_point
+        }
+        set key "$corner [get_full_name [get_property $hold endpoint]]"
+        set used [expr {[dict exists $spent $key] ? [dict get $spent $key] : 0.0}]
+        if {[get_property $hold slack] - $used - $delay < $margin} {
+          set costs {}
+          break
+        }
+        dict set costs $key [expr {$used + $delay}]
+      }
+      if {[dict size $costs]} {
+        lappend taken $name
+        set spent [dict merge $spent $costs]
+      }
+    }
+  }
+  return $taken
 }

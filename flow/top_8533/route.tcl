@@ -23,12 +23,48 @@ set partition_latencies [read_partition_latencies [list \
 set added [touch_up_clock_sinks {clk_core hclk} slow $partition_latencies 15 3 $stage_dir/route.spef \
   $bottom_layer $top_layer $stage_dir/reports/route_drc.rpt]
 
+# Time the ports from the touched-up trees
+# The port budgets count from the mean register arrival, which the touch-ups moved, so
+# the constraints are read again to time the ports as the routed layout will be.
+read_checked_sdc $sdc
+
 # Repair the hold that the later clocks took
-# A margin of 5 ps left flat hold at +5.7 ps and flat setup as it was.
+# Flat timing counts the memory port from the mean arrival of every register, the
+# partitions' too, which sits up to 9 ps earlier at FF than the top's own mean. A
+# margin of 5 ps left flat hold at -3.1 ps on the port's read data, so the top keeps 12.
+set hold_margin 5.0
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 5.0} {
-  incr added [routed_edit {repair_timing -hold -hold_margin 5} $bottom_layer $top_layer \
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+  incr added [routed_edit {repair_timing -hold -hold_margin $hold_margin} $bottom_layer $top_layer \
+    $stage_dir/reports/route_drc.rpt $stage_dir/route.spef]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# Take back hold buffers from paths that miss setup
+# Hold repair at the clock tree stage and on the global routes padded the memory
+# port's read data into the register slice for clock arrivals that the balance and
+# the touch-ups moved, and those paths missed setup by up to 10 ps with 20 to 35 ps of
+# hold slack to spare at the fast corner. Buffers that hold can do without, keeping
+# its margin at every corner, are taken out and their nets routed again. Setup and hold
+# are then repaired once more if either still misses.
+set spare [spare_hold_buffers {slow fast} $hold_margin]
+puts "route: [llength $spare] hold buffers to take out of paths that miss setup"
+if {[llength $spare]} {
+  incr added [routed_edit {remove_buffers {*}$spare} $bottom_layer $top_layer \
+    $stage_dir/reports/route_drc.rpt $stage_dir/route.spef]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+  incr added [routed_edit {repair_timing -setup -setup_margin 5} $bottom_layer $top_layer \
+    $stage_dir/reports/route_drc.rpt $stage_dir/route.spef]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+  incr added [routed_edit {repair_timing -hold -hold_margin $hold_margin} $bottom_layer $top_layer \
     $stage_dir/reports/route_drc.rpt $stage_dir/route.spef]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

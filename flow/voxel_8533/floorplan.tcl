@@ -15,10 +15,12 @@ read_checked_sdc $sdc
 
 # Keep release 1.1's die
 # The grade is a drop-in for the released partition, so the core is not sized from this
-# netlist but set to the released 88.182 by 154.98 um.
+# netlist but set to the released 1,633 sites by 574 rows (88.182 by 154.98 um), worked
+# out in whole sites and rows as the released sizing did, so that every pin lands on the
+# same track.
 set margin 1.08
-set core_width 88.182
-set core_height 154.98
+set core_width [expr {1633 * 0.054}]
+set core_height [expr {574 * 0.27}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
