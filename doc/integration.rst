@@ -124,12 +124,14 @@ A revision that takes a level from another one needs that one as well.
 The run stops with a message that names the file when an input is missing. It
 also stops when a partition view or database that a layout was built on has
 changed since, as recorded in the flow's stamps of the top's floorplan and of
-each revision's change. ``HANDOFF_STALE=note`` hands such a level off as it is,
-and the manifest then lists it under ``stale`` with each fault. Each copy and
-each session is redone only when the content of its inputs has changed, so a
-second run copies nothing and starts no session. ``make handoff-fault`` shows
-the run stop on missing levels, on a view that the top was not laid out on and
-on a lost file.
+each revision's change. No stamp records the layout that a partition's views
+were written from, so the run also stops when a partition's views or GDS are
+older than its routed database, or a top's GDS is older than a partition's GDS.
+``HANDOFF_STALE=note`` hands such a level off as it is, and the manifest then
+lists it under ``stale`` with each fault. Each copy and each session is redone
+only when the content of its inputs has changed, so a second run copies
+nothing and starts no session. ``make handoff-fault`` shows the run stop on
+missing levels, on a view that the top was not laid out on and on a lost file.
 
 Supply
 ------
@@ -352,6 +354,70 @@ revision B, with three spare gates, and keeps revision B's lane and top. Its
 voxel partition has new views; its top has revision B's netlist, SPEF and
 layout, with a GDS merged with the new partition, and Liberty views timed with
 it. Its ports, pins, outline, supply and port budgets are those of revision A.
+
+Speed grade 8533
+----------------
+
+Speed grade 8533 runs ``clk_core`` at 0.9375 ns (1.0667 GHz) at the slow
+corner. Its function is revision C's, and its outline, port names, pin
+positions, supply straps and feed points are those of release 1.1 (revision
+C), so nothing in your floorplan, power grid or pin assignment changes when
+you take the grade instead of release 1.1. The design and instance names are
+also unchanged. The base layers are laid out anew, so every view of the grade,
+the GDS included, replaces the one of release 1.1.
+
+You change these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Speed grade 8533
+   * - Views
+     - ``build/handoff/revc/<level>/``
+     - ``build/handoff_8533/<level>/``
+   * - ``clk_core`` period in functional mode
+     - 1.0 ns
+     - 0.9375 ns
+   * - Bound on the paths between ``clk_core`` and ``hclk``
+     - 1,000 ps
+     - 937.5 ps
+
+The port budgets in ps, ``hclk``, the shift mode and the clock uncertainties
+stay as in the clock tables above. Balance your tree to the grade's own
+insertion delay, which its Liberty models and its SS session log
+(``build/handoff_8533/work/logs/8533_top_ss.log``) give.
+
+The grade's views are written by their own target, into a folder of their
+own:
+
+.. code-block:: sh
+
+   make build-lane-8533 build-voxel-8533 build-top-8533
+   make handoff-8533                 # into build/handoff_8533
+
+Each level folder (``lane``, ``voxel`` and ``top``) holds the same files as a
+released revision's, and ``build/handoff_8533/MANIFEST.json`` lists them under
+the revision ``8533``. The routed folders and the constraints of each mode are
+listed in ``flow/handoff/grade_8533.txt``. The functional SDCs are the grade's,
+and in shift mode the partitions keep the released constraints while the top
+has its own. The run makes the checks of the released hand-off and also stops
+when a written SDC does not give ``clk_core`` the grade's period. Give
+``HANDOFF_8533_DIR`` to write elsewhere. ``make handoff-8533-fault`` shows the
+run stop on a partition view that the grade's top was not laid out on, on a
+view older than its layout, on a missing view, on a functional SDC at 1.0 ns
+and on a lost file.
+
+Memory read latency
+~~~~~~~~~~~~~~~~~~~
+
+The testbench's rates assume that the memory answers a read in 100 core
+cycles, which is 93.75 ns in the grade. A memory that keeps the 100 ns of
+release 1.1 answers in about 107 cycles, and the workload's merge rate then
+falls from 951 to 945 entries per 1,000 cycles, below the specification's 950
+(run 13, ``runs/r13_latency_8533.rst``). Keep the read latency at 100 core
+cycles or less where your workload needs the full merge rate.
 
 Buffers for software
 --------------------

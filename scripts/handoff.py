@@ -75,6 +75,8 @@ class Level:
         self.stamps = stamps.split(",") if stamps else []
         self.hint = hint
         self.partition_views = {}
+        self.partitions = []
+        self.constraints = {}
 
     @property
     def name(self):
@@ -89,6 +91,9 @@ class Level:
             files += [(f"{self.design}_{corner}.lib", f"{views}_{corner}.lib") for corner in corners]
         return files
 
+    def sdc(self, mode):
+        return self.constraints.get(mode, f"constraints/{self.design}_{mode}.sdc")
+
     def partition_libs(self, corner):
         return [f"{folder}/views/gemlik_{level}_{corner}.lib" for level, folder in self.partition_views.items()]
 
@@ -98,9 +103,16 @@ class Level:
 
 def read_table(path):
     table = []
+    constraints = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         text = line.split("#", 1)[0].strip()
         if not text:
+            continue
+        if text.split()[0] == "sdc":
+            fields = text.split()
+            if len(fields) != 5:
+                stop(f"{path}:{number}: an sdc line names a revision, a level, a mode and a file")
+            constraints.append((number, *fields[1:]))
             continue
         fields = text.split(None, 6)
         if len(fields) != 7:
@@ -133,12 +145,28 @@ def read_table(path):
             if folder not in folders:
                 stop(f"{path}: {entry.name} is timed with {folder}, the routed folder of no partition")
             entry.partition_views[folders[folder].level] = folder
+            entry.partitions.append(folders[folder])
         if entry.timed and sorted(entry.partition_views) != sorted(PARTITIONS):
             stop(f"{path}: {entry.name} must be timed with one lane and one voxel folder")
+
+    # Constraints named in the table
+    # A revision that names constraints names them for each level that it lays out,
+    # so that no level falls back to the released files unnoticed.
+    for number, revision, level, mode, sdc in constraints:
+        entry = levels.get(f"{revision}/{level}")
+        if entry is None or entry.same:
+            stop(f"{path}:{number}: {revision}/{level} is not a level laid out in that revision")
+        if mode in entry.constraints:
+            stop(f"{path}:{number}: {revision}/{level} names its {mode} constraints twice")
+        entry.constraints[mode] = sdc
+    named = {entry.revision for entry in table if entry.constraints}
+    for entry in table:
+        if entry.revision in named and not entry.same and not entry.constraints:
+            stop(f"{path}: {entry.name} names no constraints, where other levels of {entry.revision} do")
     return table, levels
 
 
-def select(table, revisions):
+def select(table, revisions, modes, flat):
     known = list(dict.fromkeys(entry.revision for entry in table))
     for revision in revisions:
         if revision not in known:
@@ -147,7 +175,16 @@ def select(table, revisions):
     for entry in chosen:
         if entry.same and entry.same not in revisions:
             stop(f"{entry.name} is taken from revision {entry.same}, so hand off {entry.same} as well")
+        if entry.constraints and sorted(entry.constraints) != sorted(modes):
+            stop(f"{entry.name} names the constraints of {', '.join(sorted(entry.constraints))}, "
+                 f"and the hand-off has the modes {', '.join(modes)}")
+    if flat and len(revisions) != 1:
+        stop("levels lie straight in the hand-off folder only for one revision")
     return chosen
+
+
+def home(args, revision, level):
+    return Path(args.dir) / level if args.flat else Path(args.dir) / revision / level
 
 
 def owner(levels, entry):
@@ -162,7 +199,7 @@ def level_inputs(entry, args):
     if entry.level == "top":
         for corner in args.corners:
             names += entry.partition_libs(corner)
-    names += [f"constraints/{entry.design}_{mode}.sdc" for mode in args.modes]
+    names += [entry.sdc(mode) for mode in args.modes]
     names += [f"flow/{entry.level}/setup.tcl", SDC_SCRIPT] + ([VIEWS_SCRIPT] if entry.level == "top" else [])
     names += args.scripts + entry.macro_libs(args.macro_libs)
     return list(dict.fromkeys(names))
@@ -185,6 +222,24 @@ def agreement(entry, build):
                 faults.append(f"{name}, recorded in {stamp}, is gone")
             elif sha256(name) != digest:
                 faults.append(f"{name} has changed since {stamp} was written")
+    return faults
+
+
+# Views and GDS written before the layouts they are taken from
+# No flow stamp records the routed database that a partition's views were written
+# from, or the partition GDS that a top's GDS was merged with, so the file dates are
+# the only record. A rerouted level whose views were not written again shows here.
+def order(entry, corners):
+    faults = []
+    database = f"{entry.routed}/final.odb"
+    pairs = [(name, database) for _, name in entry.copies(corners) if not name.endswith((".v", ".spef"))]
+    pairs += [(entry.gds, partition.gds) for partition in entry.partitions]
+    for name, source in pairs:
+        absent = [path for path in (name, source) if not Path(path).is_file()]
+        if absent:
+            faults.append(f"{absent[0]} is missing, so the order of {name} and {source} is unknown")
+        elif os.stat(name).st_mtime_ns < os.stat(source).st_mtime_ns:
+            faults.append(f"{name} is older than {source}")
     return faults
 
 
@@ -217,11 +272,12 @@ def check(args, chosen):
     work.mkdir(parents=True, exist_ok=True)
     stale = {}
     for entry in own:
-        faults = agreement(entry, args.build)
+        faults = agreement(entry, args.build) + order(entry, args.corners)
         notes = work / f"{entry.revision}_{entry.level}.stale"
         notes.unlink(missing_ok=True)
         if not faults:
-            say(f"{entry.name}: views and layouts agree" if entry.stamps else f"{entry.name}: no flow stamp to compare")
+            say(f"{entry.name}: views and layouts agree" if entry.stamps
+                else f"{entry.name}: views no older than the layout, no flow stamp to compare")
             continue
         for fault in faults:
             say(f"{entry.name}: {fault}")
@@ -319,12 +375,13 @@ def sessions_of(entry, args):
                 outputs.append(folder / f"views/{entry.design}.lef")
             env = {**common, "HANDOFF_CORNER": corner.upper(), "HANDOFF_DB": f"{entry.routed}/final.odb",
                    "HANDOFF_MACRO_LIBS": " ".join(entry.partition_libs(corner)), "HANDOFF_STAGE_DIR": str(folder),
-                   "TOP_NETLIST": f"{entry.routed}/final.v", "TOP_SDC": f"constraints/{entry.design}_func.sdc"}
+                   "TOP_NETLIST": f"{entry.routed}/final.v", "TOP_SDC": entry.sdc("func")}
             session = Session(f"{entry.name} {corner.upper()} views", VIEWS_SCRIPT, folder, env,
                               [env["HANDOFF_DB"], env["TOP_NETLIST"], env["TOP_SDC"], setup]
                               + entry.partition_libs(corner) + args.scripts,
                               outputs, work / "logs" / f"{name}.log")
-            session.placed = [(str(output), Path(args.dir) / entry.name / output.name) for output in outputs]
+            session.placed = [(str(output), home(args, entry.revision, entry.level) / output.name)
+                              for output in outputs]
             sessions.append(session)
 
     # Constraints of each mode as read on the routed level
@@ -337,12 +394,12 @@ def sessions_of(entry, args):
         env = {**common, "HANDOFF_LEVEL": entry.level, "HANDOFF_DB": f"{entry.routed}/final.odb",
                "HANDOFF_SPEF": f"{entry.routed}/final.spef", "HANDOFF_MACRO_LIBS": " ".join(macro_libs),
                f"{level_env}_NETLIST": f"{entry.routed}/final.v",
-               f"{level_env}_SDC": f"constraints/{entry.design}_{mode}.sdc", "HANDOFF_OUT": f"{output}.partial"}
+               f"{level_env}_SDC": entry.sdc(mode), "HANDOFF_OUT": f"{output}.partial"}
         session = Session(f"{entry.name} {mode} SDC", SDC_SCRIPT, folder, env,
                           [env["HANDOFF_DB"], env["HANDOFF_SPEF"], env[f"{level_env}_NETLIST"],
                            env[f"{level_env}_SDC"], setup] + macro_libs + args.scripts,
                           [output], work / "logs" / f"{name}.log")
-        session.placed = [(str(output), Path(args.dir) / entry.name / output.name)]
+        session.placed = [(str(output), home(args, entry.revision, entry.level) / output.name)]
         sessions.append(session)
     return sessions
 
@@ -354,10 +411,46 @@ def expected_names(entry, args):
     return names
 
 
+# Clock periods of the written constraints
+def clock_periods(path):
+    periods = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["create_clock"] and "-name" in words and "-period" in words:
+            periods[words[words.index("-name") + 1]] = words[words.index("-period") + 1]
+    return periods
+
+
+def check_periods(args, chosen):
+    faults = []
+    for mode, clock, period in args.period:
+        for entry in chosen:
+            path = home(args, entry.revision, entry.level) / f"{entry.design}_{mode}.sdc"
+            if not path.is_file():
+                faults.append(f"{path} is missing")
+                continue
+            found = clock_periods(path).get(clock)
+            if found is None:
+                faults.append(f"{path} creates no clock {clock}")
+            elif not found.replace(".", "", 1).isdigit():
+                faults.append(f"{path} gives {clock} the period {found}, which is not a number")
+            elif float(found) != float(period):
+                faults.append(f"{path} gives {clock} a period of {found}, not {period}")
+    for fault in faults:
+        say(fault)
+    if faults:
+        stop(f"{plural(len(faults), 'clock period')} wrong, no manifest written")
+    for mode, clock, period in args.period:
+        say(f"{mode} constraints of every level give {clock} a period of {period}")
+
+
 def write_manifest(args, levels, chosen, folder):
+    check_periods(args, chosen)
     work = Path(args.work)
     command = [sys.executable, str(Path(__file__).with_name("handoff_manifest.py")), "--dir", str(folder),
                "--corners", *args.corners, "--modes", *args.modes, "--rc-rules", f"{args.platform}/rcx_patterns.rules"]
+    if args.flat:
+        command.append("--flat")
     for entry in chosen:
         source = owner(levels, entry)
         command += ["--level", entry.name, entry.design, str(work / f"{source.revision}_{source.level}.stamp")]
@@ -402,7 +495,7 @@ def run(args, levels, chosen):
     kept = 0
     for entry in own:
         for name, source in entry.copies(args.corners):
-            if place(source, Path(args.dir) / entry.name / name):
+            if place(source, home(args, entry.revision, entry.level) / name):
                 copied += 1
             else:
                 kept += 1
@@ -433,7 +526,7 @@ def run(args, levels, chosen):
         if not entry.same:
             continue
         for name in expected_names(entry, args):
-            if place(Path(args.dir) / entry.same / entry.level / name, Path(args.dir) / entry.name / name):
+            if place(home(args, entry.same, entry.level) / name, home(args, entry.revision, entry.level) / name):
                 copied += 1
             else:
                 kept += 1
@@ -464,6 +557,9 @@ def main():
     parser.add_argument("--session", help="the command that runs a session script")
     parser.add_argument("--jobs", type=int, default=4, help="sessions side by side")
     parser.add_argument("--stale", choices=["stop", "note"], default="stop")
+    parser.add_argument("--flat", action="store_true", help="the levels of one revision straight in --dir")
+    parser.add_argument("--period", nargs=3, action="append", default=[], metavar=("MODE", "CLOCK", "PERIOD"),
+                        help="a clock period that every written SDC of the mode must give, in its time unit")
     args = parser.parse_args()
     args.macro_libs = {}
     for level, lib in args.macro_lib:
@@ -474,7 +570,7 @@ def main():
         parser.error("run needs --session")
 
     table, levels = read_table(args.table)
-    chosen = select(table, args.revisions)
+    chosen = select(table, args.revisions, args.modes, args.flat)
     if args.command == "check":
         stale = check(args, chosen)
         if stale:

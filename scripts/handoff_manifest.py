@@ -70,6 +70,8 @@ def expected_names(design, corners, modes):
 
 def write(args):
     root = Path(args.dir)
+    if args.flat and len({level.split("/")[0] for level, _, _ in args.level}) != 1:
+        fail("--flat takes the levels of one revision")
     commit, changed = git_state()
     print(f"handoff_manifest: commit {commit}{', tree dirty' if changed else ''}")
 
@@ -114,7 +116,8 @@ def write(args):
     size = 0
     for level, design, stamp in args.level:
         revision, level_name = level.split("/")
-        folder = root / level
+        shown = level_name if args.flat else level
+        folder = root / shown
         recorded = read_stamp(stamp) if Path(stamp).is_file() else None
         if recorded is None:
             faults.append(f"{level}: no input stamp {stamp}")
@@ -134,9 +137,9 @@ def write(args):
         present = sorted(path.name for path in folder.iterdir()) if folder.is_dir() else []
         wanted = expected_names(design, args.corners, args.modes)
         for name in sorted(set(wanted) - set(present)):
-            faults.append(f"missing {level}/{name}")
+            faults.append(f"missing {shown}/{name}")
         for name in sorted(set(present) - set(wanted)):
-            faults.append(f"unexpected {level}/{name}")
+            faults.append(f"unexpected {shown}/{name}")
 
         files = []
         for name in sorted(set(wanted) & set(present)):
@@ -149,9 +152,9 @@ def write(args):
             if source is not None:
                 record["source"] = source
                 if source not in recorded:
-                    faults.append(f"{level}/{name}: {source} is not in {stamp}")
+                    faults.append(f"{shown}/{name}: {source} is not in {stamp}")
                 elif recorded[source] != record["sha256"]:
-                    faults.append(f"{level}/{name} differs from {source} as stamped")
+                    faults.append(f"{shown}/{name} differs from {source} as stamped")
             elif level not in same:
                 record["source"] = "written by the hand-off"
             if level in same:
@@ -186,6 +189,7 @@ def main():
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("LEVEL", "DESIGN", "STAMP"))
     parser.add_argument("--copy", nargs=2, action="append", default=[], metavar=("FILE", "SOURCE"))
     parser.add_argument("--same", nargs=2, action="append", default=[], metavar=("LEVEL", "LEVEL"))
+    parser.add_argument("--flat", action="store_true", help="the levels of one revision straight in --dir")
     write(parser.parse_args())
 
 
