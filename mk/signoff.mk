@@ -10,7 +10,8 @@ SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_RECORD),--record) -j $(SIGNOFF_JOBS)
 
 # The whole run is a graph of make targets within SIGNOFF_CORES. Each target names
 # the cores that it keeps busy on average, as measured in the graph's times.txt, and
-# the targets that it waits for. The order of the list is the order in which ready
+# the targets that it waits for. Sign-off runs kept 4 to 6 cores busy on average,
+# with a top run at about 12 GB, so two top runs fit side by side; checks kept about 2. The order of the list is the order in which ready
 # targets start, longest path first.
 #
 # make signoff builds every revision and the 8533 grade, compares the released
@@ -31,11 +32,11 @@ SIGNOFF_BUILDS := \
   revb-top@4:build-top,revb-lane \
   revc-top@4:revb-top,revc-voxel
 SIGNOFF_GRAPH := $(SIGNOFF_BUILDS) \
-  release-voxel-8533@4:build-voxel-8533,revc-voxel \
-  release-lane-8533@3:build-lane-8533,revb-lane \
-  release-vms-8533@4:build-top-8533,release-lane-8533,release-voxel-8533,revb-top \
-  own-8533@4:build-top-8533 \
-  checks-8533@4:build-top-8533,revc-src \
+  release-voxel-8533@5:build-voxel-8533,revc-voxel \
+  release-lane-8533@4:build-lane-8533,revb-lane \
+  release-vms-8533@5:build-top-8533,release-lane-8533,release-voxel-8533,revb-top \
+  own-8533@2:build-top-8533 \
+  checks-8533@2:build-top-8533,revc-src \
   check-released@1:revc-top,revb-src,revc-src \
   ir-8533@1:release-vms-8533
 
@@ -43,17 +44,17 @@ SIGNOFF_GRAPH := $(SIGNOFF_BUILDS) \
 # which judge the same items as its whole runs, and every revision's checks. The
 # partition's release run goes before the top's, whose levels check reads its report.
 SIGNOFF_RELEASED_GRAPH := $(SIGNOFF_BUILDS) \
-  signoff-voxel@4:build-voxel signoff-lane@3:build-lane \
-  signoff-top@4:build-top,signoff-lane,signoff-voxel \
-  signoff-lane-revb@3:revb-lane,revb-src \
-  release-voxel-revc@4:revc-voxel,revc-src \
-  signoff-vms-revb@4:revb-top,signoff-lane-revb,signoff-voxel,revb-src \
-  release-vms-revc@4:revc-top,signoff-lane-revb,release-voxel-revc,revc-src \
-  checks-revb@4:revb-top,revb-src \
-  checks-revc@4:revc-top,revc-src \
-  signoff-own@4:build-top \
-  own-revb@4:revb-top,revb-src \
-  own-revc@4:revc-top,revc-src \
+  signoff-voxel@5:build-voxel signoff-lane@4:build-lane \
+  signoff-top@5:build-top,signoff-lane,signoff-voxel \
+  signoff-lane-revb@4:revb-lane,revb-src \
+  release-voxel-revc@5:revc-voxel,revc-src \
+  signoff-vms-revb@5:revb-top,signoff-lane-revb,signoff-voxel,revb-src \
+  release-vms-revc@5:revc-top,signoff-lane-revb,release-voxel-revc,revc-src \
+  checks-revb@2:revb-top,revb-src \
+  checks-revc@2:revc-top,revc-src \
+  signoff-own@2:build-top \
+  own-revb@2:revb-top,revb-src \
+  own-revc@2:revc-top,revc-src \
   ir-revb@1:signoff-vms-revb,signoff-lane-revb \
   ir-revc@1:release-vms-revc,release-voxel-revc,signoff-lane-revb
 

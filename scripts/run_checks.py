@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Run make targets and close with a pass and fail count.
 
-In order:   run_checks.py TARGET...
+In order:   run_checks.py [--misses TARGET...] -- TARGET...
 As a graph: run_checks.py --cores N --logs DIR TARGET@CORES[:AFTER,...]...
 
 In graph mode a target starts once every target that it names after ':' has
@@ -31,7 +31,7 @@ def parse_target(text):
     return name, cores, [item for item in after.split(",") if item]
 
 
-def run_in_order(targets):
+def run_in_order(targets, misses=()):
     passed = []
     failed = []
     for target in targets:
@@ -39,7 +39,13 @@ def run_in_order(targets):
         print(f"check: make {target}", flush=True)
         result = subprocess.run(["make", "--no-print-directory", target])
         seconds = time.time() - start
-        if result.returncode == 0:
+        if target in misses:
+            if result.returncode == 0:
+                failed.append(target)
+                print(f"check: {target} passed but is listed as a known miss; take it off the list", flush=True)
+            else:
+                print(f"check: {target} failed as listed, a known miss that is not counted", flush=True)
+        elif result.returncode == 0:
             passed.append(target)
             print(f"check: {target} passed in {seconds:.0f} s", flush=True)
         else:
@@ -116,11 +122,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--cores", type=int, help="run as a graph within this many cores")
     parser.add_argument("--logs", type=Path, help="folder of the graph's logs and times")
+    parser.add_argument("--misses", nargs="*", default=[], help="targets known to fail, each reported and not counted")
     parser.add_argument("targets", nargs="+")
     args = parser.parse_args()
+    unknown = [name for name in args.misses if name not in args.targets]
+    if unknown:
+        sys.exit(f"run_checks.py: known misses not among the targets: {' '.join(unknown)}")
     if args.cores is None:
-        passed, failed = run_in_order(args.targets)
+        passed, failed = run_in_order(args.targets, args.misses)
     else:
+        if args.misses:
+            sys.exit("run_checks.py: --misses is for a run in order")
         if args.logs is None:
             sys.exit("run_checks.py: --cores needs --logs")
         passed, failed = run_graph([parse_target(text) for text in args.targets], args.cores, args.logs)
