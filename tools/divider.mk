@@ -10,8 +10,8 @@ include tools/tools.mk
 BUILD ?= build
 
 DIVIDER_DIR ?= $(BUILD)/divider_8533
-DIVIDER_PACKAGE := rtl/grade_8533/gemlik_pkg.sv
-DIVIDER_SOURCE := rtl/grade_8533/voxel_divider.sv
+DIVIDER_PACKAGE := rtl_8533/gemlik_pkg.sv
+DIVIDER_SOURCE := rtl_8533/voxel_divider.sv
 DIVIDER_TB := tests/divider/voxel_divider_tb.sv
 DIVIDER_TOP := voxel_divider_tb
 DIVIDER_SEEDS ?= 1 2 3

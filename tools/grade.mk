@@ -149,7 +149,7 @@ define grade_divider_job
 	mkdir -p $(2)/in
 	$(SYNTH) -e "set_thread_count $(TOOL_THREADS)" "foreach lib {$(LIBERTY_SS)} { read_liberty \$$lib }" \
 	  "set_register_policy keep" "set_keep_registers" "set_design_rules -same_polarity" "set_reset_inputs rst_n" \
-	  "read_rtl -top voxel_divider -ignore_assertions {rtl/grade_8533/gemlik_pkg.sv $(1)}" \
+	  "read_rtl -top voxel_divider -ignore_assertions {rtl_8533/gemlik_pkg.sv $(1)}" \
 	  "synthesize -stages $(2)/stages" "write_hints $(2)/in/hints" "write_netlist -flat -paths $(2)/in/netlist.v" \
 	  > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	$(SYNTH) ref --top voxel_divider $(addprefix --lib ,$(LIBERTY_SS)) --findings $(2)/in/findings.txt \
@@ -161,9 +161,9 @@ define grade_divider_job
 	  -e "s|@GOLDEN_X@|$$golden_x|" -e '/^constants:/d' tools/eqcheck.yaml.in > $(2)/job.yaml
 endef
 
-$(GRADE_EQUIV_ROOT)/voxel_8533/equiv_divider/passed: rtl/grade_8533/voxel_divider.sv rtl/grade_8533/gemlik_pkg.sv \
+$(GRADE_EQUIV_ROOT)/voxel_8533/equiv_divider/passed: rtl_8533/voxel_divider.sv rtl_8533/gemlik_pkg.sv \
 	tools/eqcheck.yaml.in tools/grade.mk
-	$(call grade_divider_job,rtl/grade_8533/voxel_divider.sv,$(@D))
+	$(call grade_divider_job,rtl_8533/voxel_divider.sv,$(@D))
 	cd -P $(@D) && $(EQUIV) --config job.yaml
 	touch $@
 
@@ -176,15 +176,15 @@ equiv-8533-rtl: equiv-8533-rtl-lane equiv-8533-rtl-voxel equiv-8533-rtl-vms equi
 # must come out not equivalent to revision C's (exit 1), and the voxel
 # partition's register pairs must stay unproved.
 GRADE_FAULT_DIR := $(GRADE_EQUIV_ROOT)/voxel_8533/fault
-GRADE_FAULT_DIVIDER := $(GRADE_FAULT_DIR)/src/rtl/grade_8533/voxel_divider.sv
-GRADE_FAULT_FILES = $(patsubst rtl/grade_8533/voxel_divider.sv,$(GRADE_FAULT_DIVIDER),\
+GRADE_FAULT_DIVIDER := $(GRADE_FAULT_DIR)/src/rtl_8533/voxel_divider.sv
+GRADE_FAULT_FILES = $(patsubst rtl_8533/voxel_divider.sv,$(GRADE_FAULT_DIVIDER),\
 	$(call grade_json_files,designs/gemlik_voxel_8533.json))
 
-$(GRADE_FAULT_DIVIDER): $(GRADE_FAULT_PATCH) rtl/grade_8533/voxel_divider.sv
+$(GRADE_FAULT_DIVIDER): $(GRADE_FAULT_PATCH) rtl_8533/voxel_divider.sv
 	@echo "equiv: the grade's divider with $(GRADE_FAULT_PATCH)"
 	rm -rf $(GRADE_FAULT_DIR)/src
 	mkdir -p $(@D)
-	cp rtl/grade_8533/voxel_divider.sv $@
+	cp rtl_8533/voxel_divider.sv $@
 	patch -p1 -d $(GRADE_FAULT_DIR)/src --no-backup-if-mismatch < $(GRADE_FAULT_PATCH)
 
 $(GRADE_FAULT_DIR)/failed: $(GRADE_FAULT_DIVIDER) $(GRADE_MODELS) tools/eqcheck.yaml.in tools/grade.mk
