@@ -1,7 +1,7 @@
 {
   "top": "gemlik_lane",
   "files": [
-    "rtl/grade_8533/gemlik_pkg.sv",
+    "rtl_8533/gemlik_pkg.sv",
     "rtl/gemlik_clock_gate.sv",
     "rtl/sram_1r1w_128x64.sv",
     "rtl/lane_quantizer.sv",

@@ -1,7 +1,7 @@
 {
   "top": "gemlik_vms",
   "files": [
-    "rtl/grade_8533/gemlik_pkg.sv",
+    "rtl_8533/gemlik_pkg.sv",
     "rtl/gemlik_clock_gate.sv",
     "rtl/sram_1r1w_128x64.sv",
     "rtl/lane_quantizer.sv",
@@ -13,13 +13,13 @@
     "rtl/voxel_skid.sv",
     "rtl/voxel_root_merge.sv",
     "rtl/voxel_accumulate.sv",
-    "rtl/grade_8533/voxel_divider.sv",
-    "rtl/grade_8533/voxel_refill.sv",
+    "rtl_8533/voxel_divider.sv",
+    "rtl_8533/voxel_refill.sv",
     "rtl/voxel_writeback.sv",
     "rtl/gemlik_voxel.sv",
     "rtl/top_sync.sv",
     "rtl/top_reset_sync.sv",
-    "rtl/grade_8533/top_ahb_regs.sv",
+    "rtl_8533/top_ahb_regs.sv",
     "rtl/top_cdc.sv",
     "rtl/top_sequencer.sv",
     "rtl/top_mem_slice.sv",

@@ -1,14 +1,14 @@
 {
   "top": "gemlik_voxel",
   "files": [
-    "rtl/grade_8533/gemlik_pkg.sv",
+    "rtl_8533/gemlik_pkg.sv",
     "rtl/gemlik_clock_gate.sv",
     "rtl/lane_merge_node.sv",
     "rtl/voxel_skid.sv",
     "rtl/voxel_root_merge.sv",
     "rtl/voxel_accumulate.sv",
-    "rtl/grade_8533/voxel_divider.sv",
-    "rtl/grade_8533/voxel_refill.sv",
+    "rtl_8533/voxel_divider.sv",
+    "rtl_8533/voxel_refill.sv",
     "rtl/voxel_writeback.sv",
     "rtl/gemlik_voxel.sv"
   ],
@@ -36,7 +36,7 @@
       "rtl/gemlik_lane.sv",
       "rtl/top_sync.sv",
       "rtl/top_reset_sync.sv",
-      "rtl/grade_8533/top_ahb_regs.sv",
+      "rtl_8533/top_ahb_regs.sv",
       "rtl/top_cdc.sv",
       "rtl/top_sequencer.sv",
       "rtl/top_mem_slice.sv",

@@ -1205,3 +1205,151 @@ are stitched by location after placement. The chains of one clock in a level
 are balanced to within one flop. At the top the first stages of the four
 synchronizers stay plain flops and are on no chain. The RTL ties every
 ``scan_out`` low, because the chains exist only in the layout netlists.
+
+Speed grade 8533
+----------------
+
+The 8533 grade runs ``clk_core`` at the LPDDR5X-8533 command clock of
+0.9375 ns (1.0667 GHz) at SS, 0.63 V and 100 C, with the same 30 ps setup and
+8 ps hold uncertainty. Everything else stays as at 1.0 GHz: ``hclk`` at
+400 MHz, scan shift at 100 MHz, the port budgets in ns, the layers, the IR
+shares, SLVT at most 28%, idle power at most 15% and the spares. The function
+is revision C's, and every register of revision C is kept. No pipeline stage
+is added, so the first voxel still leaves 33 cycles after the first point and
+every testbench run and figure holds unchanged.
+
+The grade is a drop-in for release 1.1. The three levels keep release 1.1's
+outlines, port names, pin positions, supply straps and feed points, so the
+chip's floorplan does not change. The base layers are laid out anew. The
+lane's core is fixed at 149.31 by 81.81 um and the voxel partition's at 88.182
+by 154.98 um, the sizes that release 1.1 derived at 52% and 58%, instead of
+being sized from the grade's netlists. The top is then sized from the
+partitions as before.
+
+Levels, sources and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's levels are ``gemlik_lane_8533``, ``gemlik_voxel_8533`` and
+``gemlik_vms_8533``. Their module and instance names are those of release
+1.1. The released revisions A, B and C are built from the same checkout, and
+none of their targets reads a file of the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Files of the grade
+   * - RTL
+     - ``rtl/`` for unchanged units, ``rtl_8533/`` for the package, the
+       register file and the read scheduler with revisions B's and C's
+       changes folded in, and the divider with its faster subtract
+   * - Design descriptions
+     - ``designs/gemlik_*_8533.json``
+   * - Constraints
+     - ``constraints/gemlik_*_8533_func.sdc`` and
+       ``constraints/gemlik_vms_8533_shift.sdc``. The partitions' shift
+       constraints are the released ones.
+   * - Stage scripts
+     - ``flow/lane_8533``, ``flow/voxel_8533``, ``flow/top_8533``
+   * - Build rules
+     - ``mk/vms_8533.mk``, into ``build/lane_8533``, ``build/voxel_8533``
+       and ``build/top_8533``
+   * - Sign-off
+     - ``signoff/gemlik_*_8533.toml``
+
+Budgets at 0.9375 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The budgets in ps that depend on the core period are derived again. Those set
+by wires, by the specification in ns or by the shift clock stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - 1.0 GHz
+     - 8533 grade
+   * - Memory port, internal share (period less 550 ps and 30 ps)
+     - 420 ps
+     - 357.5 ps
+   * - Voxel stream, internal share (period less 400 ps and 30 ps)
+     - 570 ps
+     - 507.5 ps
+   * - Partition ports, each level's side
+     - 400 ps
+     - 368.75 ps
+   * - Partition ports, channel and clock offset
+     - 200 ps
+     - 200 ps
+   * - Partition ports, input and output delay in func
+     - 600 ps
+     - 568.75 ps
+   * - Partition ports, input and output delay in shift
+     - 600 ps
+     - 600 ps
+   * - Crossing bound between ``clk_core`` and ``hclk``
+     - 1,000 ps
+     - 937.5 ps
+   * - ``rst_core_n`` to the reset synchronizer
+     - 1,300 ps
+     - 1,300 ps
+
+The channel keeps its 160 ps of repeated wire and 40 ps of clock offset,
+because neither gets faster with the clock. The crossing bound stays one
+``clk_core`` period, shorter than the synchronizer latency that the START
+handshake counts on. The reset bound is written from the port budget and the
+mean clock arrival, not from the period.
+
+The repair margins of the flow are absolute and stay as they are: setup 10 ps
+and hold 8 ps after the clock tree, hold 15 ps on the global routes and 5 ps on
+the extracted wires, slew and load 10% in the routed ECO, and each level's
+setup margin on the global routes (lane 55 ps, voxel partition 5 ps, top
+35 ps).
+
+Timing budget from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's worst setup slack at SS, less the 62.5 ps that the period
+loses, gives the starting point of each class of path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1
+     - Less 62.5 ps
+     - Worst path
+   * - Lane
+     - +80.1 ps
+     - +17.6 ps
+     - quantizer multiplier
+   * - Voxel partition
+     - +29.7 ps
+     - -32.8 ps
+     - divider stage 5 to 6, a 25-bit ripple subtract
+   * - Top
+     - +48.4 ps
+     - -14.1 ps
+     - memory port read data into the register slice
+   * - Flat
+     - +23.6 ps
+     - -38.9 ps
+     - partition port paths through the top
+
+The divider's stage is the one class that misses by more than 5% of the
+period. Its subtract is rebuilt as a Han-Carlson parallel prefix borrow network, so the
+borrow that selects the remainder settles in log depth. The other classes are
+met by placement, sizing and Vt at 0.9375 ns.
+
+Memory latency
+~~~~~~~~~~~~~~
+
+The testbench's memory answers a read in 100 core cycles, so its rates hold for
+a memory that answers within 100 ns at 1.0 GHz. At 1.0667 GHz the same memory
+answers in about 107 cycles. ``make latency-8533`` measures the grade's rates
+at 107 cycles on a copy of the memory model (run 13). The workload's merge rate
+then falls from 951 to 945, below the 950 goal, and the Morton rate from 662 to
+640. The loss comes from the refill round trips of starved leaves and from the
+group boundaries of the first merge pass. Two refills outstanding for each
+leaf would lift it, but that changes the one-request-per-leaf rule and is not
+made in this grade.

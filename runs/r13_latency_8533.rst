@@ -128,7 +128,7 @@ Proposed change
 The change was not made, since it changes the RTL and the specification. The
 rate is lifted by the change that run 6 proposed, in which a leaf keeps up to
 two refills outstanding. It touches ``rtl/lane_leaf.sv`` and
-``rtl/grade_8533/voxel_refill.sv``, whose ``leaf_pending`` and
+``rtl_8533/voxel_refill.sv``, whose ``leaf_pending`` and
 ``leaf_deliver`` must then count two requests. Run 6 tried it on a private
 copy at 100 cycles with ``REFILL_FREE`` 32, the grade's value, and the
 workload rose from 951 to 994, the Morton run from 662 to 971. The
