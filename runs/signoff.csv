@@ -23,6 +23,18 @@ gemlik_lane-revb,setup_slack_ns,0.080133
 gemlik_lane-revb,synth_cells,22872
 gemlik_lane-revb,timed_endpoints,29644
 gemlik_lane-revb,wire_length_um,159707
+gemlik_lane_8533,cell_area_um2,4750.95
+gemlik_lane_8533,core_area_um2,12215.1
+gemlik_lane_8533,die_area_um2,12718.9
+gemlik_lane_8533,excepted_endpoints,0
+gemlik_lane_8533,exceptions,4
+gemlik_lane_8533,hold_slack_ns,0.011279
+gemlik_lane_8533,period_ns,0.9375
+gemlik_lane_8533,power_mw,40.8257
+gemlik_lane_8533,setup_slack_ns,0.074674
+gemlik_lane_8533,synth_cells,22766
+gemlik_lane_8533,timed_endpoints,29644
+gemlik_lane_8533,wire_length_um,161857
 gemlik_vms,bench_merge_entries_per_kcycle,951
 gemlik_vms,bench_pass0_beats_per_kcycle,1000
 gemlik_vms,bench_voxels_per_kcycle,632
@@ -71,6 +83,22 @@ gemlik_vms-revc,setup_slack_ns,0.048328
 gemlik_vms-revc,synth_cells,7297
 gemlik_vms-revc,timed_endpoints,13825
 gemlik_vms-revc,wire_length_um,183033
+gemlik_vms_8533,bench_merge_entries_per_kcycle,951
+gemlik_vms_8533,bench_pass0_beats_per_kcycle,1000
+gemlik_vms_8533,bench_voxels_per_kcycle,632
+gemlik_vms_8533,cell_area_um2,2490.86
+gemlik_vms_8533,core_area_um2,81748.6
+gemlik_vms_8533,die_area_um2,83077.5
+gemlik_vms_8533,excepted_endpoints,808
+gemlik_vms_8533,exceptions,16
+gemlik_vms_8533,hold_slack_ns,0.003313
+gemlik_vms_8533,max_delays_ns,5.5375
+gemlik_vms_8533,period_ns,0.9375
+gemlik_vms_8533,power_mw,180.329
+gemlik_vms_8533,setup_slack_ns,0.001322
+gemlik_vms_8533,synth_cells,7296
+gemlik_vms_8533,timed_endpoints,13825
+gemlik_vms_8533,wire_length_um,187291
 gemlik_voxel,bench_merge_entries_per_kcycle,951
 gemlik_voxel,bench_pass0_beats_per_kcycle,1000
 gemlik_voxel,bench_voxels_per_kcycle,632
@@ -101,3 +129,18 @@ gemlik_voxel-revc,setup_slack_ns,0.029695
 gemlik_voxel-revc,synth_cells,38439
 gemlik_voxel-revc,timed_endpoints,65224
 gemlik_voxel-revc,wire_length_um,349213
+gemlik_voxel_8533,bench_merge_entries_per_kcycle,951
+gemlik_voxel_8533,bench_pass0_beats_per_kcycle,1000
+gemlik_voxel_8533,bench_voxels_per_kcycle,632
+gemlik_voxel_8533,cell_area_um2,9633.81
+gemlik_voxel_8533,core_area_um2,13666.4
+gemlik_voxel_8533,die_area_um2,14196.3
+gemlik_voxel_8533,excepted_endpoints,0
+gemlik_voxel_8533,exceptions,4
+gemlik_voxel_8533,hold_slack_ns,0.010022
+gemlik_voxel_8533,period_ns,0.9375
+gemlik_voxel_8533,power_mw,11.1317
+gemlik_voxel_8533,setup_slack_ns,0.034281
+gemlik_voxel_8533,synth_cells,39396
+gemlik_voxel_8533,timed_endpoints,65224
+gemlik_voxel_8533,wire_length_um,350969
