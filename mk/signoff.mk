@@ -58,6 +58,11 @@ SIGNOFF_RELEASED_GRAPH := $(SIGNOFF_BUILDS) \
   ir-revb@1:signoff-vms-revb,signoff-lane-revb \
   ir-revc@1:release-vms-revc,release-voxel-revc,signoff-lane-revb
 
+.PHONY: signoff signoff-released check-released released-inputs signoff-revb build-lane build-voxel build-top \
+  signoff-lane signoff-voxel signoff-top signoff-own signoff-lane-revb signoff-vms-revb checks-revb signoff-revc \
+  signoff-voxel-revc signoff-vms-revc checks-revc own-revb own-revc ir-revb ir-revc release-voxel-revc \
+  release-vms-revc check-utilization check-spares
+
 signoff:
 	$(PYTHON) scripts/run_checks.py --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS) $(SIGNOFF_GRAPH)
 
