@@ -257,3 +257,64 @@ figure that ``make check-idle-power`` measures on the design, not on mutants.
        ``out_valid`` feeds only registers held in reset and ``out_free``,
        which is 1 in both designs. Both designs leave every reset in the same
        state.
+
+Speed grade 8533
+----------------
+
+The plan's section on the 8533 grade was reviewed before its work started,
+against the requirements, the released design and its run records. G1 to G3
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Rebuilding the released revisions byte for byte is stricter than the
+       release build achieves, since a rebuilt GDS differs in the dates of
+       its headers. Grade settings written into the shared constraints, flow
+       settings or repair margins would also rebuild revisions A to C from
+       changed inputs.
+     - medium
+     - The criterion is the final DEFs and netlists unchanged by SHA-256, the
+       GDS files equal outside their header dates, and the released verdicts
+       unchanged. The grade's constraints, stage scripts, RTL and sign-off
+       configurations are files of their own, which no released target reads.
+     - ``make check-released`` in every ``make signoff``, which hashes every
+       input of the seven released sign-off runs (a GDS without its header
+       dates) against ``runs/released_inputs.txt``, and the clean run of the
+       grade's release
+   * - G2
+     - A locked testbench without a pending list counts as an empty locked
+       list, which would turn the erratum rows of revisions A and B into
+       failures.
+     - checked, no fault
+     - None needed. The locked ``tb/pending`` holds the single row ``*``.
+     - ``signoff lock`` in every sign-off run
+   * - G3
+     - The bench's memory answers in 100 core cycles. A memory with the same
+       latency in ns answers in about 107 cycles at 1.0667 GHz, and the
+       workload's merge rate stood 7 cycles from missing its 950 goal at 100
+       cycles (slowest of 20 seeds), so the grade very likely misses 950 on a
+       real memory while the locked bench reports 951.
+     - high
+     - The plan states the assumption. The grade's rates at 107 cycles are
+       measured on a copy of the memory model, and the miss is listed in the
+       README.
+     - ``make latency-8533`` (run 13): merge rate 945 at 107 cycles against
+       951 at 100, Morton 640 against 662
+
+The grade's sign-off runs draw their mutants from the grade's RTL. At the top
+the check leaves 21 and 94 alive, and they change the same expressions as
+release 1.1's 20 and 94 (``gemlik_clock_gate`` line 10 in
+``u_voxel.u_clock_gate``, and ``voxel_refill``'s ``serve_block`` at line 420
+of the grade's copy), so the rows above hold for them unchanged. In the voxel
+partition it leaves 107, release 1.1's 107, and three mutants of the divider's
+borrow network, 2, 13 and 20, which need at least 2^22, 897 and 225 points in
+one voxel, more than any frame of the locked bench holds. The divider's own
+bench (``make divider-8533-mutants``) kills all three.

@@ -317,3 +317,102 @@ Areas are standard-cell area in um2 without the SRAMs.
      - 0
      -
      -
+   * - :doc:`r13_latency_8533`
+     - 14318d3 (grade sources before their commit)
+     - top, grade 8533
+     - bench at 100 and 107 cycles of read latency, 20 seeds: merge 951 and 945
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r14_speed_grade_8533`
+     - b21d61b
+     - lane, grade 8533
+     - placement at 0.9375 ns
+     - +27.4
+     - 0
+     -
+     -
+     -
+     - 22,774
+     -
+   * - :doc:`r14_speed_grade_8533`
+     - 2228544
+     - voxel, grade 8533
+     - placement at 0.9375 ns, prefix divider
+     - +35.1
+     - 0
+     -
+     -
+     -
+     - 39,396
+     - 6,934
+   * - :doc:`r14_speed_grade_8533`
+     - 7b92795
+     - lane, grade 8533
+     - sign-off, whole run recorded
+     - +74.7
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 22,754
+     - 4,751
+   * - :doc:`r14_speed_grade_8533`
+     - 7b92795
+     - voxel, grade 8533
+     - sign-off, whole run recorded
+     - +34.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 39,306
+     - 9,634
+   * - :doc:`r14_speed_grade_8533`
+     - b21d61b
+     - top, grade 8533
+     - first routed top, --only slack
+     - -7.3
+     - -55
+     - +4.6
+     - 0
+     - 0
+     -
+     -
+   * - :doc:`r14_speed_grade_8533`
+     - 7b92795
+     - top, grade 8533
+     - sign-off, whole run recorded
+     - +1.3
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 7,291
+     - 2,491
+   * - :doc:`r14_speed_grade_8533`
+     - 7b92795
+     - every level, grade 8533
+     - flat timing (own check, missed)
+     - -4.0 (flat)
+     - -30
+     - -12.2 (flat)
+     - 0
+     - 0
+     -
+     -
+   * - :doc:`r15_released_rerun`
+     - 14318d3, 1bd1fed
+     - every level, three revisions
+     - released sign-off runs, checks and own checks again: verdicts and figures of run 12
+     - +29.7 (voxel, revision C)
+     - 0
+     - +4.7 (top)
+     - 0
+     - 0
+     -
+     -

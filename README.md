@@ -26,6 +26,18 @@ OPEN with the erratum rows (and, at the tops, `levels`) alone, and every own
 check passing. Later commits change the graph's order and the documents, not
 what it builds or judges. Figures below come from the runs that each names, and the commit of each is in runs/index.rst.
 
+**Speed grade 8533** runs revision C's function with `clk_core` at 0.9375 ns
+(1.0667 GHz) in release 1.1's outlines, pins, straps and feed points, on a new
+layout below them ([doc/plan.rst](doc/plan.rst), section Speed grade 8533, and
+runs/r14_speed_grade_8533.rst). Its lane and voxel partition give SIGNOFF PASS
+and so does its top, in whole runs that recorded their figures (run 14) and with
+`--release` in the clean run of run 16. The grade's flat timing, the top's clock spread
+and the voxel partition's utilization miss their own checks, and the
+workload's merge rate falls to 945 at 107 cycles of memory latency (run 13), as
+listed under Open. The grade's RTL, constraints, stage scripts and
+configurations are files of their own, so revisions A to C rebuild from the
+same inputs, which `make check-released` checks at every `make signoff`.
+
 | Release | Commit | Revisions | Sign-off |
 |---|---|---|---|
 | 1.0 | ec7e729 | A and B | SIGNOFF PASS with `--release` at every level of both, on the bench of that commit (runs/r09_release.rst); erratum E1 was found after it |
@@ -45,29 +57,29 @@ rebuilt those layouts byte for byte in DEF and reproduced the figures.
 Figures that rest on the SRAM's typical-only timing and power views are
 estimates.
 
-| Target | Specification | Revision A | Revision B | Revision C | Run |
-|---|---|---|---|---|---|
-| clk_core setup at SS, 30 ps uncertainty | 1.0 GHz | lane +80.1 ps (estimate, SRAM views), voxel +29.7 ps, top +48.4 ps | lane +80.1 ps, top +48.3 ps | voxel +29.7 ps, top +48.3 ps | sign-off slack, r07, r08, r10 |
-| clk_core hold at FF, 8 ps uncertainty | positive | lane +11.6 ps, voxel +11.9 ps, top +4.7 ps | lane +11.7 ps, top +4.7 ps | voxel +11.9 ps, top +4.7 ps | sign-off slack |
-| Flat timing across the hierarchy | met | setup +23.6 ps, hold +5.7 ps, both modes at SS and FF | setup +23.6 ps, hold +5.7 ps | setup +23.6 ps, hold +5.7 ps | `make check-flat`; `make own-revb`, `make own-revc` (r12) |
-| hclk | 400 MHz, 75 ps setup uncertainty | met | met | met | sign-off slack |
-| Modes | functional, scan shift at 100 MHz | both timed at every corner; every chain shifts | both timed; every chain shifts | both timed; every chain shifts | sign-off; `make check-scan`, `make own-revb`, `make own-revc` |
-| Port budgets | memory 550 ps, voxels 400 ps, AHB 1,250 ps | met | met | met | sign-off sdc, slack |
-| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 19.8 ps, top 32.4 ps (clk_core) and 31.2 ps (hclk); levels within 19.2 ps | clock nets unchanged; top 32.7 ps and 31.5 ps, levels within 18.8 ps | as revision B | `make check-clock-tree`; `make own-revb`, `make own-revc` (r12) |
-| Outlines | lane 12,720, voxel 14,200, top 83,100 um2 at most | 12,719, 14,196, 83,077 um2 | the same | the same | sign-off goals |
-| Utilization | lanes 52%, voxel 58% | sized at 52.5% and 58.4%; 57.7% and 70.1% routed | the same | the same | `make check-utilization` |
-| Layers | lane M1-M6, voxel M1-M5, top M1-M7 | as specified | as specified | as specified | sign-off routing |
-| Static IR drop (estimate) | 1.0% in a partition, 1.5% at the top, 2.5% summed | lane 0.62%, voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.62%, top 1.02% VDD and 0.94% VSS; summed 1.63% | voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | sign-off ir; `make check-ir`, `make ir-revb`, `make ir-revc` |
-| SLVT share | at most 28% | lane 7.3%, voxel 2.3%, top 3.9% | the same cells | the same cells | `make check-slvt` |
-| Idle power | at most 15% of full load | 3.3% (1.27 mW of 38.2 mW, standard cells, TT) | 3.3% (1.273 of 38.236 mW) | 3.3% (1.273 of 38.237 mW) | `make check-idle-power`; `make own-revb`, `make own-revc` (r12) |
-| Spare cells | 2% of cell area, every clock, 30 um reach | lane 2.83%, voxel 2.53%, top 3.81%; worst reach 10.4, 9.3, 27.1 um | 32 gates used in the lane, 13 at the top | 3 more gates in the voxel partition (101 of 104 clusters whole) | `build/*/reports/final_spares.txt`, r08, r10 |
-| Pass 0 rate | 950 beats per 1,000 cycles | 1000 | 1000 | 1000 | bench workload run |
-| Merge rate | 950 entries per 1,000 cycles | 951 on the workload (951 to 969 over 20 scan seeds); 439 on Morton-ordered input | 951 on the workload (goal 951); 662 on Morton-ordered input (goal 640) | as revision B (the same goals) | bench runs, r06 |
-| ERROR on writes to read-only or unmapped words | revision B | OKAY, as revision A specifies | ERROR with one wait state on all 1,011 such words | as revision B | bench ahb run |
-| ERROR on an error in any R beat (Frame) | every revision | erratum E1: 100 of 174 pass_end cases end DONE | erratum E1, the same 100 cases | all 174 pass_end cases pass | bench pass_end run, r10 |
-| Cells | about 121,000 | 136,887 placed over all levels (137,042 synthesized), run-former depth 8 | the same | the same | sign-off size, levels |
-| Mutants | 26 of 30 and 14 of 20 | not judged since erratum E1 (29/30 and 19/20 at 1.0); lane 30/30 and 20/20 with its own bench | lane 30/30 and 20/20 | voxel 29/30 and 19/20, top 29/30 and 19/20 | sign-off mutants |
-| Coverage | 90% of lines and branches | not judged since erratum E1 (passed at 1.0) | not judged since erratum E1 | voxel 100% of lines and branches; top passes | sign-off coverage |
+| Target | Specification | Revision A | Revision B | Revision C | Grade 8533 | Run |
+|---|---|---|---|---|---|---|
+| clk_core setup at SS, 30 ps uncertainty | 1.0 GHz | lane +80.1 ps (estimate, SRAM views), voxel +29.7 ps, top +48.4 ps | lane +80.1 ps, top +48.3 ps | voxel +29.7 ps, top +48.3 ps | 0.9375 ns: lane +74.7 ps (estimate, SRAM views), voxel +34.3 ps, top +1.3 ps | sign-off slack, r07, r08, r10; grade: r14 |
+| clk_core hold at FF, 8 ps uncertainty | positive | lane +11.6 ps, voxel +11.9 ps, top +4.7 ps | lane +11.7 ps, top +4.7 ps | voxel +11.9 ps, top +4.7 ps | lane +11.3 ps, voxel +10.0 ps, top +3.3 ps | sign-off slack; grade: r14 |
+| Flat timing across the hierarchy | met | setup +23.6 ps, hold +5.7 ps, both modes at SS and FF | setup +23.6 ps, hold +5.7 ps | setup +23.6 ps, hold +5.7 ps | missed: setup -4.0 ps, hold -12.2 ps at the memory port's read data | `make check-flat`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533`, r14 |
+| hclk | 400 MHz, 75 ps setup uncertainty | met | met | met | met | sign-off slack; grade: r14 |
+| Modes | functional, scan shift at 100 MHz | both timed at every corner; every chain shifts | both timed; every chain shifts | both timed; every chain shifts | both timed; every chain shifts | sign-off; `make check-scan`, `make own-revb`, `make own-revc`; grade: `make own-8533` |
+| Port budgets | memory 550 ps, voxels 400 ps, AHB 1,250 ps | met | met | met | met, the same budgets in ns | sign-off sdc, slack; grade: sign-off sdc, slack |
+| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 19.8 ps, top 32.4 ps (clk_core) and 31.2 ps (hclk); levels within 19.2 ps | clock nets unchanged; top 32.7 ps and 31.5 ps, levels within 18.8 ps | as revision B | lane 25.8 ps, voxel 37.3 ps, top 40.1 ps (clk_core, missed by 0.1 ps) and 34.5 ps (hclk); levels within 26.5 ps | `make check-clock-tree`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533` |
+| Outlines | lane 12,720, voxel 14,200, top 83,100 um2 at most | 12,719, 14,196, 83,077 um2 | the same | the same | release 1.1's: 12,719, 14,196, 83,077 um2, with its pins, straps and feed points | sign-off goals; grade: sign-off goals, frozen, rebuilt |
+| Utilization | lanes 52%, voxel 58% | sized at 52.5% and 58.4%; 57.7% and 70.1% routed | the same | the same | sized at 52.5% and 59.3% (voxel missed, outline fixed); 57.8% and 70.9% routed | `make check-utilization`; grade: `make own-8533` |
+| Layers | lane M1-M6, voxel M1-M5, top M1-M7 | as specified | as specified | as specified | as specified | sign-off routing; grade: sign-off routing |
+| Static IR drop (estimate) | 1.0% in a partition, 1.5% at the top, 2.5% summed | lane 0.62%, voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.62%, top 1.02% VDD and 0.94% VSS; summed 1.63% | voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.66%, voxel 0.09%, top 1.08% VDD and 1.00% VSS; summed 1.74% | sign-off ir; `make check-ir`, `make ir-revb`, `make ir-revc`; grade: `make ir-8533` |
+| SLVT share | at most 28% | lane 7.3%, voxel 2.3%, top 3.9% | the same cells | the same cells | lane 6.1%, voxel 1.5%, top 4.8% | `make check-slvt`; grade: `make own-8533` |
+| Idle power | at most 15% of full load | 3.3% (1.27 mW of 38.2 mW, standard cells, TT) | 3.3% (1.273 of 38.236 mW) | 3.3% (1.273 of 38.237 mW) | 3.6% (1.403 of 39.499 mW) | `make check-idle-power`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533` |
+| Spare cells | 2% of cell area, every clock, 30 um reach | lane 2.83%, voxel 2.53%, top 3.81%; worst reach 10.4, 9.3, 27.1 um | 32 gates used in the lane, 13 at the top | 3 more gates in the voxel partition (101 of 104 clusters whole) | lane 2.83%, voxel 2.50%, top 3.73%; worst reach 10.5, 9.3, 26.5 um | `build/*/reports/final_spares.txt`, r08, r10; grade: `build/*_8533/reports/final_spares.txt` |
+| Pass 0 rate | 950 beats per 1,000 cycles | 1000 | 1000 | 1000 | 1000; 1000 at 107 cycles of memory latency | bench workload run; grade: bench, r13 |
+| Merge rate | 950 entries per 1,000 cycles | 951 on the workload (951 to 969 over 20 scan seeds); 439 on Morton-ordered input | 951 on the workload (goal 951); 662 on Morton-ordered input (goal 640) | as revision B (the same goals) | 951 on the workload and 662 on Morton-ordered input at the bench's 100 cycles; 945 and 640 at 107 cycles (missed) | bench runs, r06; grade: bench, r13 |
+| ERROR on writes to read-only or unmapped words | revision B | OKAY, as revision A specifies | ERROR with one wait state on all 1,011 such words | as revision B | ERROR, as revision B; the locked bench's ahb run counts the ERROR answers but does not require them | bench ahb run; grade: bench ahb run |
+| ERROR on an error in any R beat (Frame) | every revision | erratum E1: 100 of 174 pass_end cases end DONE | erratum E1, the same 100 cases | all 174 pass_end cases pass | all 174 pass_end cases pass | bench pass_end run, r10; grade: bench pass_end run |
+| Cells | about 121,000 | 136,887 placed over all levels (137,042 synthesized), run-former depth 8 | the same | the same | 137,613 over all levels (4 x 22,754, 39,306, 7,291) | sign-off size, levels; grade: sign-off size |
+| Mutants | 26 of 30 and 14 of 20 | not judged since erratum E1 (29/30 and 19/20 at 1.0); lane 30/30 and 20/20 with its own bench | lane 30/30 and 20/20 | voxel 29/30 and 19/20, top 29/30 and 19/20 | lane 30/30 and 20/20, voxel 27/30 and 19/20 (the three divider survivors killed by its unit bench), top 29/30 and 19/20 | sign-off mutants; grade: sign-off mutants, `make divider-8533-mutants` |
+| Coverage | 90% of lines and branches | not judged since erratum E1 (passed at 1.0) | not judged since erratum E1 | voxel 100% of lines and branches; top passes | lane and voxel 100% of lines and branches, top 99.5% and 98.9% | sign-off coverage; grade: sign-off coverage |
 
 ## What is closed and what is open
 
@@ -108,14 +120,13 @@ Closed:
   cycles, register by register) and the counts run holds it exactly.
 - The four surviving mutants are argued beside their changes in
   [doc/design_review.rst](doc/design_review.rst).
-- `make signoff` runs as a graph within 14 cores: the partitions side by side,
-  then each revision's partition run beside a top run, with revision C's
-release runs after its whole runs. One clean run of commit 3a76706 went from
-start to end in 11,710 s with every target passing, built every DEF and
-netlist byte for byte as the incremental build did, and reproduced every
-recorded figure (runs/r12_release_1_1.rst). Its revision A top run started
-888 s late, behind revision B's and C's checks; the graph now runs those after
-it, which has not yet been timed from a clean checkout.
+- Release 1.1's clean run (runs/r12_release_1_1.rst): one clean run of commit
+  3a76706 went from start to end in 11,710 s with every target passing, built
+  every DEF and netlist byte for byte as the incremental build did, and
+  reproduced every recorded figure. A later check of release 1.1 on a machine
+  2.2 to 2.5 times slower found its verdicts and figures but took 23,481 s and
+  failed `check-scan` on the time-out of the top's bench build; the graph and
+  the bench were changed for both (run 16 states the result beside run 12's).
 - Hand-off: `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, the
   netlist, SPEF and the SDC of each mode for every level of the three
   revisions, from a table of revisions and levels, with a manifest
@@ -124,7 +135,53 @@ it, which has not yet been timed from a clean checkout.
   revision C and at the lane, the lane through placement with its placed
   check, equivalence of the placed lane, and early checks of every level.
 
+- Speed grade 8533 (runs/r14_speed_grade_8533.rst): every level laid out anew
+  at 0.9375 ns in release 1.1's outlines, pins, straps and feed points, which
+  the grade's sign-off checks (frozen against release 1.1's DEFs, rebuilt feed
+  points). The divider's subtract borrows from a Han-Carlson prefix network
+  (+178 ps into its remainders, from +23.6 ps at 1.0 ns). The top's memory port
+  closed by delaying clock gates ahead of the gate, timing the ports from the
+  touched-up trees and taking back spare hold buffers. The grade's RTL is
+  proved equal to revision C's register for register, and its netlists to its
+  RTL (`make checks-8533`, with a divider fault that each proof fails on); a
+  unit bench of the divider kills the three mutants that the locked bench
+  leaves. Own checks: scan shift through every chain, the four-state reset
+  check, SLVT share, idle power, spares and the summed IR drop pass.
+- `make signoff` holds the builds of every revision, `check-released` and the
+  grade's release runs, checks and own checks; the released revisions' runs are
+  in `make signoff-released`, which their unchanged inputs do not call for.
+  Run 15 ran those again in this session with the verdicts and figures of run
+  12. The top's scan bench is built from the scan paths alone (75 to 104 s
+  against 508 s) with a 600 s time-out derived from the slowest build.
+- `make handoff-8533` writes the grade's views, and the integration guide says
+  what a chip team changes (the views and the clock, nothing in the floorplan).
+
 Open, and weaknesses found:
+
+- The grade's flat timing misses at the memory port's read data (setup
+  -4.0 ps, hold -12.2 ps). The top's trees are balanced to the partitions at
+  SS only, and at FF the partitions' registers, which dominate flat timing's
+  mean arrival, come about 16 ps earlier than the top's. Three attempts (CTS
+  hold buffers taken out before the balance, hold margins of 12 and 8 ps, and
+  the kept 5 ps) each traded it against the top's own setup. Balancing at both
+  corners is what would close it; it is a listed miss of `make own-8533`.
+- The grade top's clk_core registers spread over 40.1 ps against the 40 ps
+  target, and the grade's voxel partition is sized at 59.3% in release 1.1's
+  fixed outline against 58% (its netlist is 1.7% larger). Both are listed
+  misses of `make own-8533`.
+- The grade's workload merge rate is 945 at 107 cycles of memory read latency,
+  below 950 (runs/r13_latency_8533.rst): refill round trips of starved leaves
+  and the group boundaries of the first merge pass. Two refills in flight per
+  leaf would lift it; that changes the one-request-per-leaf rule and is only
+  proposed. The locked bench, at 100 cycles, reports 951.
+- The grade top's setup slack is +1.3 ps and its hold +3.3 ps.
+- The locked bench checks revision B's ERROR answers only by counting them; the
+  stricter register-map run of `eco/revb_bench.patch` was not run on the grade.
+- Run 12 kept no hashes of its DEFs and netlists, so `runs/released_inputs.txt`
+  holds this session's rebuild of the committed flow (run 15), whose verdicts
+  and figures match run 12's. The five-hour bound on a machine 2.2 to 2.5
+  times slower is estimated from run 16's wall time on this machine, not
+  measured there.
 
 - Erratum E1 stays on revisions A and B: a frame whose last pass is its quad
   pass (at most 256 points) and whose last quad is partly filled can end DONE
@@ -159,9 +216,6 @@ Open, and weaknesses found:
   clock balance, and flat hold is +5.7 ps.
 - The approvals that the specification names for the changes of revisions B
   and C are outside the project.
-- The graph of `make signoff` as it now stands (revisions' checks after
-  revision A's top run) has not been run from a clean checkout; the recorded
-  clean run is of commit 3a76706, whose graph builds and judges the same.
 
 ## Using the repository
 
@@ -179,7 +233,14 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | floorplan and placement of every level |
 | `make route gds` | clock trees, routing, the routed ECO stage and GDS of every level |
 | `make views-lane views-voxel` | the partitions' LEF and Liberty views, one corner a session |
-| `make signoff` | every level of every revision to GDS, the sign-off of each, revision C's release runs, the own checks of every revision and each revision's checks, as a graph within `SIGNOFF_CORES` (14); logs and wall times in `build/signoff_logs` |
+| `make signoff` | every level of revisions A to C and of the 8533 grade to GDS, the check that the released revisions' sign-off inputs are those of their signed runs (`check-released`), and the grade's release runs, own checks and checks, as a graph within `SIGNOFF_CORES` (14); logs, wall times, processor times and peak memory in `build/signoff_logs` |
+| `make signoff-released` | the sign-off runs, own checks and checks of revisions A, B and C, which `make signoff` leaves out while their inputs hash as in their signed runs; logs in `build/signoff_logs_released` |
+| `make check-released` | hashes every input of the seven released sign-off runs (a GDS without its header dates) against `runs/released_inputs.txt` |
+| `make build-lane-8533 build-voxel-8533 build-top-8533` | the 8533 grade's levels to GDS and views, in `build/*_8533` |
+| `make record-8533` | whole sign-off runs of the grade's three levels that record their figures in `runs/signoff.csv` |
+| `make own-8533`, `make ir-8533` | the own checks of the grade's routed levels, and its summed IR drop |
+| `make latency-8533` | the grade's workload and Morton rates at 100 and 107 cycles of memory read latency (run 13) |
+| `make handoff-8533` | the grade's views for chip integration, into `build/handoff_8533` |
 | `make revb` | revision B: the patched sources, their synthesis and the metal-only ECO of the lane and the top |
 | `make revc` | revision C: the patched sources, the metal-only ECO of the voxel partition and the top's merged GDS |
 | `make handoff` | the views of every revision for chip integration, with a manifest, into `build/handoff` |
