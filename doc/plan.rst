@@ -1334,12 +1334,13 @@ loses, gives the starting point of each class of path:
    * - Flat
      - +23.6 ps
      - -38.9 ps
-     - partition port paths through the top
+     - the same divider stage, timed flat through the voxel partition
 
-The divider's stage is the one class that misses by more than 5% of the
-period. Its subtract is rebuilt as a Han-Carlson parallel prefix borrow network, so the
-borrow that selects the remainder settles in log depth. The other classes are
-met by placement, sizing and Vt at 0.9375 ns.
+The divider's stage is the worst class, and flat timing's worst path runs
+through it too. Its subtract is rebuilt as a Han-Carlson parallel prefix borrow
+network, so the borrow that selects the remainder settles in log depth. The
+other classes are met by placement, sizing and Vt, and at the top by the clock
+and hold buffer changes of run 14.
 
 Memory latency
 ~~~~~~~~~~~~~~
