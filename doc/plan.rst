@@ -1257,6 +1257,11 @@ none of their targets reads a file of the grade:
    * - Sign-off
      - ``signoff/gemlik_*_8533.toml``
 
+The grade's RTL files and stage scripts are copies of the released ones with
+the grade's changes, kept apart so that no released target reads them. A fix
+to a released unit or stage script must therefore be made in its grade copy
+too.
+
 Budgets at 0.9375 ns
 ~~~~~~~~~~~~~~~~~~~~
 
