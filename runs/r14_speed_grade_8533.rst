@@ -172,8 +172,10 @@ misses):
   the top with +1.3 ps and leaves flat hold at -12.2 ps. Balancing the trees
   at both corners, or a shorter top tree, is what would close it.
 - The top's ``clk_core`` registers spread over 40.1 ps, 0.1 ps past the 40 ps
-  target. Tightening the touch-up tolerance from 15 to 10 ps would take it
-  back, and was not run, since it lays the top out again.
+  target: the latest groups, not the earliest, set it. A touch-up tolerance of
+  10 ps in place of 15, tried and not kept, spread them over 44.9 ps, with
+  setup +12.4 ps and hold +1.4 ps in sign-off. A touch-up that also takes a
+  buffer back from groups past the target is what would close it.
 - The voxel partition is sized at 59.3% in release 1.1's outline, past the
   58% target and its 1-point tolerance. The outline is fixed by the drop-in,
   and the grade's netlist is 1.7% larger (the prefix networks and the repairs
