@@ -416,3 +416,14 @@ Areas are standard-cell area in um2 without the SRAMs.
      - 0
      -
      -
+   * - :doc:`r16_clean_signoff_8533`
+     - 0c425dc
+     - every level, grade 8533, and the released inputs
+     - make signoff from a clean checkout: 19 of 19 targets passed in 4,885 s, the grade's three release runs SIGNOFF PASS
+     - +1.3 (top, grade)
+     - 0
+     - +3.3 (top, grade)
+     - 0
+     - 0
+     - 137,613
+     -

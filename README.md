@@ -23,8 +23,11 @@ targets passed) gave revision C SIGNOFF PASS in whole runs and with
 `--release` at the voxel partition and the top, revision A's and revision B's
 lanes SIGNOFF PASS, revision A's voxel partition and both earlier tops SIGNOFF
 OPEN with the erratum rows (and, at the tops, `levels`) alone, and every own
-check passing. Later commits change the graph's order and the documents, not
-what it builds or judges. Figures below come from the runs that each names, and the commit of each is in runs/index.rst.
+check passing. Run 15 rebuilt revisions A to C from the committed flow and
+judged them again with the same verdicts and figures; `make signoff` now
+checks that their inputs hash as in those runs and leaves the runs themselves
+to `make signoff-released`. Figures below come from the runs that each names,
+and the commit of each is in runs/index.rst.
 
 **Speed grade 8533** runs revision C's function with `clk_core` at 0.9375 ns
 (1.0667 GHz) in release 1.1's outlines, pins, straps and feed points, on a new
@@ -42,6 +45,7 @@ same inputs, which `make check-released` checks at every `make signoff`.
 |---|---|---|---|
 | 1.0 | ec7e729 | A and B | SIGNOFF PASS with `--release` at every level of both, on the bench of that commit (runs/r09_release.rst); erratum E1 was found after it |
 | 1.1 | 45ebb89 (design, layouts and sign-off configurations); signed off from a clean checkout of 3a76706 | C (voxel partition and merged top), with revision B's lane | SIGNOFF PASS in whole runs and with `--release` at the voxel partition and the top, in one clean `make signoff` (runs/r12_release_1_1.rst) |
+| 1.2 | 0c425dc (design, layouts and sign-off configurations of the grade); figures in this README from that commit's runs | speed grade 8533 at all three levels, beside release 1.1 unchanged | SIGNOFF PASS with `--release` at the lane, the voxel partition and the top, in one clean `make signoff` of 4,885 s with 19 of 19 targets passing (runs/r16_clean_signoff_8533.rst); three own checks missed, as listed under Open |
 
 ## Targets and results
 
@@ -133,7 +137,12 @@ Closed:
   ([doc/integration.rst](doc/integration.rst)).
 - CI (`make test`): lock, design, bench, mutants and coverage at the top on
   revision C and at the lane, the lane through placement with its placed
-  check, equivalence of the placed lane, and early checks of every level.
+  check, equivalence of the placed lane, and early checks of every level of
+  release 1.1 and of the grade. `.ci/run` in a fresh clone of bec5cf9 with an
+  empty HOME passed in 823 s. An earlier run of 0c425dc, beside the clean run
+  of run 16, failed once on the lane's mutant bench with "Text file busy" from
+  the sign-off command starting its own script; `make ci-function` run again
+  there passed.
 
 - Speed grade 8533 (runs/r14_speed_grade_8533.rst): every level laid out anew
   at 0.9375 ns in release 1.1's outlines, pins, straps and feed points, which
