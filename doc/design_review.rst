@@ -277,7 +277,7 @@ are its findings.
    * - G1
      - Rebuilding the released revisions byte for byte is stricter than the
        release build achieves, since a rebuilt GDS differs in the dates of
-       its headers. Grade settings written into the shared constraints, flow
+       its headers. Grade settings written into the released constraints, flow
        settings or repair margins would also rebuild revisions A to C from
        changed inputs.
      - medium
