@@ -43,10 +43,13 @@ def session_script(libs, netlists, top, spefs, sdc, figures, threads):
     lines = [f"set_thread_count {threads}"]
     lines += [f"read_liberty {lib}" for lib in libs]
     lines += [f"read_verilog {path}" for path in netlists]
-    lines += [f"link_design {top}", "set ::clock_tree_built 1", f"read_sdc {sdc}",
-              "set_propagated_clock [all_clocks]"]
+    # The parasitics come before the constraints, as in sign-off: the port budgets count
+    # from the register nearest the mean clock arrival, which the constraints pick as they
+    # are read, and without wires that pick falls on a register far from the routed mean.
+    lines.append(f"link_design {top}")
     for instance, path in spefs:
         lines.append(f"read_spef {path}" if instance == "" else f"read_spef -path {instance} {path}")
+    lines += ["set ::clock_tree_built 1", f"read_sdc {sdc}", "set_propagated_clock [all_clocks]"]
     lines += [
         "report_checks -path_delay max -group_path_count 5 -format end -digits 1",
         "report_checks -path_delay min -group_path_count 5 -format end -digits 1",
