@@ -23,15 +23,26 @@ set partition_latencies [read_partition_latencies [list \
 set added [touch_up_clock_sinks {clk_core hclk} slow $partition_latencies 15 3 $stage_dir/route.spef \
   $bottom_layer $top_layer $stage_dir/reports/route_drc.rpt]
 
+# Size the delay buffers to the mean
+# One size of a group's own delay buffers brings each group nearer its clock's mean
+# register arrival, at SS and at FF, than a whole buffer can, in two rounds on the
+# extracted wires.
+set delay_masters {}
+foreach size {2 3 4 4f 6f 8 10 12 12f 16f} {
+  lappend delay_masters BUFx${size}_ASAP7_75t_R
+}
+for {set round 1} {$round <= 2} {incr round} {
+  incr added [routed_edit {
+    puts "route: [size_delay_buffers {clk_core hclk} slow $partition_latencies $delay_masters] delay buffers resized"
+  } $bottom_layer $top_layer $stage_dir/reports/route_drc.rpt $stage_dir/route.spef]
+}
+
 # Time the ports from the touched-up trees
 # The port budgets count from the mean register arrival, which the touch-ups moved, so
 # the constraints are read again to time the ports as the routed layout will be.
 read_checked_sdc $sdc
 
 # Repair the hold that the later clocks took
-# Flat timing counts the memory port from the mean arrival of every register, the
-# partitions' too, which sits up to 9 ps earlier at FF than the top's own mean. A
-# margin of 5 ps left flat hold at -3.1 ps on the port's read data, so the top keeps 12.
 set hold_margin 5.0
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
