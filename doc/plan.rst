@@ -1345,7 +1345,12 @@ The divider's stage is the worst class, and flat timing's worst path runs
 through it too. Its subtract is rebuilt as a Han-Carlson parallel prefix borrow
 network, so the borrow that selects the remainder settles in log depth. The
 other classes are met by placement, sizing and Vt, and at the top by the clock
-and hold buffer changes of run 14.
+and hold buffer changes of run 14. Run 17 sizes the top's delay buffers on the
+extracted wires so that each register group comes to the mean clock arrival,
+within 1.5 ps on average, which a whole touch-up buffer (20 to 40 ps) cannot.
+Flat timing still misses hold at FF on the memory port by about 1 ps: its
+reference, the mean of every register, lies about 10 ps earlier at FF than the
+top's own, since the partitions' trees scale more between corners.
 
 Memory latency
 ~~~~~~~~~~~~~~

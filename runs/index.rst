@@ -427,3 +427,14 @@ Areas are standard-cell area in um2 without the SRAMs.
      - 0
      - 137,613
      -
+   * - :doc:`r17_grade_closure`
+     - d0b0ae0
+     - top, grade 8533
+     - delay buffers sized to the mean arrival (spread 27.0 ps); flat check and ECO read wires before constraints; Brent-Kung divider tried (58.9%, top missed by 17.6 ps, not kept)
+     - +11.9 (top, grade)
+     - 0
+     - +2.9 (top, grade)
+     - 0
+     - 0
+     - 137,613
+     - 2,486

@@ -34,8 +34,13 @@ and the commit of each is in runs/index.rst.
 layout below them ([doc/plan.rst](doc/plan.rst), section Speed grade 8533, and
 runs/r14_speed_grade_8533.rst). Its lane and voxel partition give SIGNOFF PASS
 and so does its top, in whole runs that recorded their figures (run 14) and with
-`--release` in the clean run of run 16. The grade's flat timing, the top's clock spread
-and the voxel partition's utilization miss their own checks, and the
+`--release` in the clean run of run 16. Run 17 rebuilt the grade's top with its
+delay buffers sized to the mean clock arrival, which closes its clock spread;
+that top passes every item of a whole recorded run but `levels` (+11.9 ps
+setup, +2.9 ps hold), which failed because the voxel partition's report then
+came from an experiment's layout (runs/r17_grade_closure.rst); its `--release`
+run and a clean `make signoff` of it are not yet run. The grade's flat timing (hold -1.1 ps at FF) and the voxel partition's
+utilization miss their own checks, and the
 workload's merge rate falls to 945 at 107 cycles of memory latency (run 13), as
 listed under Open. The grade's RTL, constraints, stage scripts and
 configurations are files of their own, so revisions A to C rebuild from the
@@ -45,7 +50,7 @@ same inputs, which `make check-released` checks at every `make signoff`.
 |---|---|---|---|
 | 1.0 | ec7e729 | A and B | SIGNOFF PASS with `--release` at every level of both, on the bench of that commit (runs/r09_release.rst); erratum E1 was found after it |
 | 1.1 | 45ebb89 (design, layouts and sign-off configurations); signed off from a clean checkout of 3a76706 | C (voxel partition and merged top), with revision B's lane | SIGNOFF PASS in whole runs and with `--release` at the voxel partition and the top, in one clean `make signoff` (runs/r12_release_1_1.rst) |
-| 1.2 | 0c425dc (design, layouts and sign-off configurations of the grade); figures in this README from that commit's runs | speed grade 8533 at all three levels, beside release 1.1 unchanged | SIGNOFF PASS with `--release` at the lane, the voxel partition and the top, in one clean `make signoff` of 4,885 s with 19 of 19 targets passing (runs/r16_clean_signoff_8533.rst); three own checks missed, as listed under Open |
+| 1.2 | 0c425dc (design, layouts and sign-off configurations of the grade); figures in this README from that commit's runs, except the grade top's of run 17 (d0b0ae0), which is not released | speed grade 8533 at all three levels, beside release 1.1 unchanged | SIGNOFF PASS with `--release` at the lane, the voxel partition and the top, in one clean `make signoff` of 4,885 s with 19 of 19 targets passing (runs/r16_clean_signoff_8533.rst); three own checks missed, as listed under Open |
 
 ## Targets and results
 
@@ -63,15 +68,15 @@ estimates.
 
 | Target | Specification | Revision A | Revision B | Revision C | Grade 8533 | Run |
 |---|---|---|---|---|---|---|
-| clk_core setup at SS, 30 ps uncertainty | 1.0 GHz | lane +80.1 ps (estimate, SRAM views), voxel +29.7 ps, top +48.4 ps | lane +80.1 ps, top +48.3 ps | voxel +29.7 ps, top +48.3 ps | 0.9375 ns: lane +74.7 ps (estimate, SRAM views), voxel +34.3 ps, top +1.3 ps | sign-off slack, r07, r08, r10; grade: r14 |
-| clk_core hold at FF, 8 ps uncertainty | positive | lane +11.6 ps, voxel +11.9 ps, top +4.7 ps | lane +11.7 ps, top +4.7 ps | voxel +11.9 ps, top +4.7 ps | lane +11.3 ps, voxel +10.0 ps, top +3.3 ps | sign-off slack; grade: r14 |
-| Flat timing across the hierarchy | met | setup +23.6 ps, hold +5.7 ps, both modes at SS and FF | setup +23.6 ps, hold +5.7 ps | setup +23.6 ps, hold +5.7 ps | missed: setup -4.0 ps, hold -12.2 ps at the memory port's read data | `make check-flat`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533`, r14 |
+| clk_core setup at SS, 30 ps uncertainty | 1.0 GHz | lane +80.1 ps (estimate, SRAM views), voxel +29.7 ps, top +48.4 ps | lane +80.1 ps, top +48.3 ps | voxel +29.7 ps, top +48.3 ps | 0.9375 ns: lane +74.7 ps (estimate, SRAM views), voxel +34.3 ps, top +11.9 ps | sign-off slack, r07, r08, r10; grade: r14, top r17 |
+| clk_core hold at FF, 8 ps uncertainty | positive | lane +11.6 ps, voxel +11.9 ps, top +4.7 ps | lane +11.7 ps, top +4.7 ps | voxel +11.9 ps, top +4.7 ps | lane +11.3 ps, voxel +10.0 ps, top +2.9 ps | sign-off slack; grade: r14, top r17 |
+| Flat timing across the hierarchy | met | setup +23.6 ps, hold +5.7 ps, both modes at SS and FF | setup +23.6 ps, hold +5.7 ps | setup +23.6 ps, hold +5.7 ps | missed: setup +12.1 ps, hold -1.1 ps at FF on the memory port's read data | `make check-flat`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533`, r17 |
 | hclk | 400 MHz, 75 ps setup uncertainty | met | met | met | met | sign-off slack; grade: r14 |
 | Modes | functional, scan shift at 100 MHz | both timed at every corner; every chain shifts | both timed; every chain shifts | both timed; every chain shifts | both timed; every chain shifts | sign-off; `make check-scan`, `make own-revb`, `make own-revc`; grade: `make own-8533` |
 | Port budgets | memory 550 ps, voxels 400 ps, AHB 1,250 ps | met | met | met | met, the same budgets in ns | sign-off sdc, slack; grade: sign-off sdc, slack |
-| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 19.8 ps, top 32.4 ps (clk_core) and 31.2 ps (hclk); levels within 19.2 ps | clock nets unchanged; top 32.7 ps and 31.5 ps, levels within 18.8 ps | as revision B | lane 25.8 ps, voxel 37.3 ps, top 40.1 ps (clk_core, missed by 0.1 ps) and 34.5 ps (hclk); levels within 26.5 ps | `make check-clock-tree`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533` |
+| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 19.8 ps, top 32.4 ps (clk_core) and 31.2 ps (hclk); levels within 19.2 ps | clock nets unchanged; top 32.7 ps and 31.5 ps, levels within 18.8 ps | as revision B | lane 25.8 ps, voxel 37.3 ps, top 27.0 ps (clk_core) and 19.2 ps (hclk); levels within 15.8 ps | `make check-clock-tree`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533`, r17 |
 | Outlines | lane 12,720, voxel 14,200, top 83,100 um2 at most | 12,719, 14,196, 83,077 um2 | the same | the same | release 1.1's: 12,719, 14,196, 83,077 um2, with its pins, straps and feed points | sign-off goals; grade: sign-off goals, frozen, rebuilt |
-| Utilization | lanes 52%, voxel 58% | sized at 52.5% and 58.4%; 57.7% and 70.1% routed | the same | the same | sized at 52.5% and 59.3% (voxel missed, outline fixed); 57.8% and 70.9% routed | `make check-utilization`; grade: `make own-8533` |
+| Utilization | lanes 52%, voxel 58% | sized at 52.5% and 58.4%; 57.7% and 70.1% routed | the same | the same | sized at 52.5% and 59.3% (voxel missed, outline fixed; a Brent-Kung divider sized it at 58.9% and signed off, but the top did not close around it, r17); 57.8% and 70.9% routed | `make check-utilization`; grade: `make own-8533` |
 | Layers | lane M1-M6, voxel M1-M5, top M1-M7 | as specified | as specified | as specified | as specified | sign-off routing; grade: sign-off routing |
 | Static IR drop (estimate) | 1.0% in a partition, 1.5% at the top, 2.5% summed | lane 0.62%, voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.62%, top 1.02% VDD and 0.94% VSS; summed 1.63% | voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.66%, voxel 0.09%, top 1.08% VDD and 1.00% VSS; summed 1.74% | sign-off ir; `make check-ir`, `make ir-revb`, `make ir-revc`; grade: `make ir-8533` |
 | SLVT share | at most 28% | lane 7.3%, voxel 2.3%, top 3.9% | the same cells | the same cells | lane 6.1%, voxel 1.5%, top 4.8% | `make check-slvt`; grade: `make own-8533` |
@@ -139,7 +144,7 @@ Closed:
   revision C and at the lane, the lane through placement with its placed
   check, equivalence of the placed lane, and early checks of every level of
   release 1.1 and of the grade. `.ci/run` in a fresh clone of bec5cf9 with an
-  empty HOME passed in 823 s. An earlier run of 0c425dc, beside the clean run
+  empty HOME passed in 823 s, and in a fresh clone of c841a12 in 836 s. An earlier run of 0c425dc, beside the clean run
   of run 16, failed once on the lane's mutant bench with "Text file busy" from
   the sign-off command starting its own script; `make ci-function` run again
   there passed.
@@ -156,6 +161,12 @@ Closed:
   unit bench of the divider kills the three mutants that the locked bench
   leaves. Own checks: scan shift through every chain, the four-state reset
   check, SLVT share, idle power, spares and the summed IR drop pass.
+- Run 17 (runs/r17_grade_closure.rst): the grade top's delay buffers are sized
+  on the extracted wires to bring each register group to the mean clock
+  arrival, so the top's clk_core registers spread over 27.0 ps (was 40.1) and
+  its setup slack at sign-off rose to +11.9 ps; the clock tree check passes.
+  The flat timing check and the top's ECO stage now read the parasitics before
+  the constraints, as sign-off does; revisions A to C keep their flat figures.
 - `make signoff` holds the builds of every revision, `check-released` and the
   grade's release runs, checks and own checks; the released revisions' runs are
   in `make signoff-released`, which their unchanged inputs do not call for.
@@ -167,23 +178,32 @@ Closed:
 
 Open, and weaknesses found:
 
-- The grade's flat timing misses at the memory port's read data (setup
-  -4.0 ps, hold -12.2 ps). The top's trees are balanced to the partitions at
-  SS only, and at FF the partitions' registers, which dominate flat timing's
-  mean arrival, come about 16 ps earlier than the top's. Three attempts (CTS
-  hold buffers taken out before the balance, hold margins of 12 and 8 ps, and
-  the kept 5 ps) each traded it against the top's own setup. Balancing at both
-  corners is what would close it; it is a listed miss of `make own-8533`.
-- The grade top's clk_core registers spread over 40.1 ps against the 40 ps
-  target, and the grade's voxel partition is sized at 59.3% in release 1.1's
-  fixed outline against 58% (its netlist is 1.7% larger). Both are listed
-  misses of `make own-8533`.
+- The grade's flat timing misses hold at FF by 1.1 ps on the memory port's
+  read data into the register slice (setup +12.1 ps; runs/r17_grade_closure.rst).
+  The flat check had read the constraints before the parasitics, which put its
+  reference register 15 to 27 ps off the routed mean and gave the -4.0/-12.2 ps
+  of run 14; in sign-off's order it reads -0.7 ps there. Flat timing counts the
+  port from the mean of every register, which lies about 10 ps earlier at FF
+  than the top's own mean. Four further attempts (3 ps more hold on the port's
+  inputs, a 7 ps hold margin, partition pins aimed 6 ps late, buffers put ahead
+  of endpoints left short) each came out worse; the hold repair leaves a few
+  endpoints of the slice short although their setup has room. Listed miss of
+  `make own-8533`.
+- The grade's voxel partition is sized at 59.3% in release 1.1's fixed outline
+  against 58 +- 1% (its netlist is 1.7% larger, nearly all in the divider's
+  Han-Carlson networks). A Brent-Kung borrow network sized it at 58.9% and its
+  partition gave SIGNOFF PASS (+18.0/+12.7 ps), but with its views the top's
+  tree came out 96 ps later and the top missed its memory port by 17.6 ps; the
+  grade keeps the Han-Carlson divider (run 17). Listed miss of `make own-8533`.
+- The grade top of run 17 has a whole recorded sign-off run only: its
+  `--release` run and a clean `make signoff` from a fresh checkout were not run
+  in this session. Run 16's clean run is of the earlier top (commit 0c425dc).
 - The grade's workload merge rate is 945 at 107 cycles of memory read latency,
   below 950 (runs/r13_latency_8533.rst): refill round trips of starved leaves
   and the group boundaries of the first merge pass. Two refills in flight per
   leaf would lift it; that changes the one-request-per-leaf rule and is only
   proposed. The locked bench, at 100 cycles, reports 951.
-- The grade top's setup slack is +1.3 ps and its hold +3.3 ps.
+- The grade top's hold slack at FF is +2.9 ps.
 - The locked bench checks revision B's ERROR answers only by counting them; the
   stricter register-map run of `eco/revb_bench.patch` was not run on the grade.
 - Run 12 kept no hashes of its DEFs and netlists, so `runs/released_inputs.txt`
