@@ -208,4 +208,4 @@ commit 0c425dc.
 Results of the follow-up runs
 -----------------------------
 
-FOLLOWUP
+``signoff run --release signoff/gemlik_voxel_8533.toml`` on the Han-Carlson voxel partition as built: SIGNOFF PASS, 30 items passed. The top's ``levels`` item was not run again before the session ended.
