@@ -124,12 +124,9 @@ checks-8533:
 	$(PYTHON) scripts/run_checks.py $(GRADE_CHECKS)
 
 # Known misses of the grade, each reported and not counted; one that passes fails
-# own-8533. Flat timing misses hold at FF on the memory port's read data by about
-# 1 ps: flat timing counts the port from the mean of every register, the partitions'
-# too, which lies about 10 ps earlier at FF than the top's own mean, and the top keeps
-# a 5 ps hold margin. Release 1.1's outline holds the voxel partition's larger netlist
-# at 59.3%, past its 58% sizing target. The README lists them.
-GRADE_OWN_MISSES ?= check-flat check-utilization-8533
+# own-8533. Release 1.1's outline holds the voxel partition's larger netlist at 59.3%,
+# past its 58% sizing target. The README lists it.
+GRADE_OWN_MISSES ?= check-utilization-8533
 
 own-8533:
 	$(GRADE_CHECK_ENV) $(PYTHON) scripts/run_checks.py --misses $(GRADE_OWN_MISSES) -- $(GRADE_OWN)

@@ -81,6 +81,26 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
   report_worst_slack -min -digits 1
 }
 
+# Hold on the memory port's read data, for flat timing
+# Flat timing counts the port from a mean clock arrival about 6 ps earlier at FF than
+# the top's own, so the read data are brought to 10 ps of hold at FF here, by slowing
+# the cells of their paths where they stand rather than adding cells to the crowded
+# register slice. The kit's hold buffers (HBnxp67), which the flow keeps out of
+# general repair as weak drivers, fit the sites of the buffers that they replace.
+set port_hold_target 10.0
+set port_hold_masters {}
+foreach size {2 3 4 4f 6f} {
+  lappend port_hold_masters BUFx${size}_ASAP7_75t_R
+}
+foreach size {1 2 3 4} {
+  lappend port_hold_masters HB${size}xp67_ASAP7_75t_R
+}
+incr added [routed_edit {
+  size_port_hold_buffers {mem_r*} fast $port_hold_target 30.0 $port_hold_masters
+} $bottom_layer $top_layer $stage_dir/reports/route_drc.rpt $stage_dir/route.spef]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Save the touched-up layout
 if {$added > 0} {
   check_placement -verbose
