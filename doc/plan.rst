@@ -1348,9 +1348,13 @@ other classes are met by placement, sizing and Vt, and at the top by the clock
 and hold buffer changes of run 14. Run 17 sizes the top's delay buffers on the
 extracted wires so that each register group comes to the mean clock arrival,
 within 1.5 ps on average, which a whole touch-up buffer (20 to 40 ps) cannot.
-Flat timing still misses hold at FF on the memory port by about 1 ps: its
-reference, the mean of every register, lies about 10 ps earlier at FF than the
-top's own, since the partitions' trees scale more between corners.
+Flat timing's reference for the memory port, the mean of every register,
+lies about 6 ps earlier at FF than the top's own, since the partitions' trees
+scale more between corners, so read data that the hold repair leaves at its
+5 ps margin miss hold flat by about 1 ps. Run 18 ends the top's route stage by
+slowing those paths' own cells where they stand (RVT flavours, and the kit's
+hold buffers in the sites of the buffers they replace) to 10 ps of hold at
+FF, and flat timing passes (+4.0 ps hold at FF).
 
 Memory latency
 ~~~~~~~~~~~~~~

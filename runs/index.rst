@@ -438,3 +438,14 @@ Areas are standard-cell area in um2 without the SRAMs.
      - 0
      - 137,613
      - 2,486
+   * - :doc:`r18_grade_flat_hold`
+     - 6c0c4c5
+     - top, grade 8533
+     - read data of the memory port slowed in place (RVT, hold buffers in their buffers' sites): flat hold +4.0 ps at FF, was -1.1; clean run of 1c2fcec failed only its record of power; Brent-Kung divider again, top tree 74 to 94 ps deeper
+     - +11.9 (top, grade)
+     - 0
+     - +3.7 (top, grade)
+     - 0
+     - 0
+     - 137,613
+     - 2,486

@@ -209,3 +209,9 @@ Results of the follow-up runs
 -----------------------------
 
 ``signoff run --release signoff/gemlik_voxel_8533.toml`` on the Han-Carlson voxel partition as built: SIGNOFF PASS, 30 items passed. The top's ``levels`` item was not run again before the session ended.
+
+The clean run of this record's commit (1c2fcec) and the top's next recorded
+run are in run 18 (``runs/r18_grade_flat_hold.rst``): the top's power row
+recorded here, 169.17 mW, was counted with the experiment's voxel report and
+failed the clean run's ``record`` item against 180.3 mW; run 18 records the
+top again.

@@ -86,19 +86,19 @@ gemlik_vms-revc,wire_length_um,183033
 gemlik_vms_8533,bench_merge_entries_per_kcycle,951
 gemlik_vms_8533,bench_pass0_beats_per_kcycle,1000
 gemlik_vms_8533,bench_voxels_per_kcycle,632
-gemlik_vms_8533,cell_area_um2,2486.43
+gemlik_vms_8533,cell_area_um2,2485.61
 gemlik_vms_8533,core_area_um2,81748.6
 gemlik_vms_8533,die_area_um2,83077.5
 gemlik_vms_8533,excepted_endpoints,808
 gemlik_vms_8533,exceptions,16
-gemlik_vms_8533,hold_slack_ns,0.002935
+gemlik_vms_8533,hold_slack_ns,0.003654
 gemlik_vms_8533,max_delays_ns,5.5375
 gemlik_vms_8533,period_ns,0.9375
-gemlik_vms_8533,power_mw,169.171
-gemlik_vms_8533,setup_slack_ns,0.011948
+gemlik_vms_8533,power_mw,180.302
+gemlik_vms_8533,setup_slack_ns,0.011943
 gemlik_vms_8533,synth_cells,7296
 gemlik_vms_8533,timed_endpoints,13825
-gemlik_vms_8533,wire_length_um,182838
+gemlik_vms_8533,wire_length_um,182837
 gemlik_voxel,bench_merge_entries_per_kcycle,951
 gemlik_voxel,bench_pass0_beats_per_kcycle,1000
 gemlik_voxel,bench_voxels_per_kcycle,632
