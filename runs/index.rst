@@ -449,3 +449,14 @@ Areas are standard-cell area in um2 without the SRAMs.
      - 0
      - 137,613
      - 2,486
+   * - :doc:`r18_grade_flat_hold`
+     - 672a6db
+     - every level, grade 8533, and the released inputs
+     - make signoff from a clean checkout: 19 of 19 targets passed in 4,569 s, the grade's three release runs SIGNOFF PASS
+     - +11.9 (top, grade)
+     - 0
+     - +3.7 (top, grade)
+     - 0
+     - 0
+     - 137,613
+     - 2,486

@@ -214,4 +214,126 @@ applicable; record written). DRC and LVS passed with the hold buffers in.
      - 29 of 30, 19 of 20 (21 and 94 survive)
 
 The recorded rows in ``runs/signoff.csv`` replace run 17's, including its
-power figure.
+power figure. The end of the run's output:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1150 s
+           note: static, with ideal supplies: VDD at the 2755 points of power.sources; VSS at the 2627 points of power.sources
+   PASS  lvs          7 of 7 items passed, 1298 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: gemlik_lane, gemlik_voxel
+   PASS  drc          3 of 3 items passed, 2359 s
+           note: the deck ran on 168 of the die's 840 windows; --seed draws others
+           note: 75433 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 136 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gemlik_vms_8533: 32 passed; not applicable: antenna, record
+
+The DRC deck ran on 168 of the top's 840 windows, as the command draws them;
+the other windows were not checked in this run.
+
+Clean run of commit 672a6db
+---------------------------
+
+``make signoff`` in a fresh clone of 672a6db (the kept top and its record),
+with an empty build folder and no specification folder beside it, ended after
+4,569 s with 19 of 19 targets passing. CI (``.ci/run`` in another fresh clone
+of 672a6db, empty HOME) ran beside it for 918 s and passed (5 of 5 targets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Wall time
+     - Mean cores
+     - Peak memory
+     - Result
+   * - builds of revisions A to C and of the grade (12 targets)
+     - 4 to 280 s each
+     - 0.5 to 1.9
+     - up to 2.1 GB
+     - passed
+   * - ``check-released``
+     - 82 s
+     - 0.6
+     - 0.4 GB
+     - passed: 474 inputs of the 7 released runs as recorded
+   * - ``release-lane-8533``
+     - 556 s
+     - 6.2
+     - 5.2 GB
+     - SIGNOFF PASS, 29 passed
+   * - ``own-8533``
+     - 488 s
+     - 1.7
+     - 1.5 GB
+     - passed: 7 checks, the voxel partition's sizing failed as listed
+   * - ``checks-8533``
+     - 650 s
+     - 1.2
+     - 3.2 GB
+     - passed
+   * - ``release-voxel-8533``
+     - 1,466 s
+     - 6.6
+     - 8.6 GB
+     - SIGNOFF PASS, 29 passed
+   * - ``release-vms-8533``
+     - 2,750 s
+     - 6.4
+     - 12.6 GB
+     - SIGNOFF PASS, 32 passed, record 18 of 18
+   * - ``ir-8533``
+     - 4 s
+     - 0.8
+     - 0.0 GB
+     - passed: summed 1.737% (VDD, lane and top), at most 2.5%
+
+The grade's release runs, with the figures that each compared with its record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+   * - ``gemlik_lane_8533``
+     - SIGNOFF PASS, 29 passed
+     - +74.7 ps
+     - +11.3 ps
+   * - ``gemlik_voxel_8533``
+     - SIGNOFF PASS, 29 passed
+     - +34.3 ps
+     - +10.0 ps
+   * - ``gemlik_vms_8533``
+     - SIGNOFF PASS, 32 passed
+     - +11.9 ps
+     - +3.7 ps
+
+Every final DEF and netlist of the grade came out byte for byte as in the
+working build. ``check-released`` found every input of the seven released
+sign-off runs as recorded in run 15, whose verdicts and figures are run 12's;
+their runs are left to ``make signoff-released``, which was not run here. The
+end of the top's release run:
+
+.. code-block:: text
+
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 135 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gemlik_vms_8533: 32 passed; not applicable: lock, antenna
+
+``lock`` is not applicable in a clean checkout, which has no specification
+folder beside it to compare with; the working checkout's runs compare it.
+
+The graph's longest path was the grade's voxel partition built, its release run
+and the top's release run (4,565 s). At 2.2 to 2.5 times these times, on a
+machine like the one of release 1.1's later check, the graph would take about
+10,050 to 11,420 s (2.8 to 3.2 h), inside five hours; this is an estimate from
+this run, not a measurement there. Run 12, with the released revisions' runs
+in the graph, took 11,710 s.

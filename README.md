@@ -11,7 +11,8 @@ revision C, on top of it, a third ([eco/README.rst](eco/README.rst)).
 
 <img src="doc/images/top.png" alt="Routed top level" width="480">
 
-**Status: release 1.1, revision C, signed off as stated below.** Revision C
+**Status: release 1.2 (speed grade 8533) and release 1.1 (revision C),
+signed off as stated below.** Revision C
 ends the last pass only once every read of it has answered, so that an SLVERR
 or DECERR in a beat behind the last voxel ends the frame with ERROR, as the
 interface's Frame section asks. Revisions A and B drop such an error and end
@@ -33,16 +34,17 @@ and the commit of each is in runs/index.rst.
 (1.0667 GHz) in release 1.1's outlines, pins, straps and feed points, on a new
 layout below them ([doc/plan.rst](doc/plan.rst), section Speed grade 8533, and
 runs/r14_speed_grade_8533.rst). Its lane and voxel partition give SIGNOFF PASS
-and so does its top, in whole runs that recorded their figures (run 14) and with
-`--release` in the clean run of run 16. Run 17 rebuilt the grade's top with its
-delay buffers sized to the mean clock arrival, which closes its clock spread;
-that top passes every item of a whole recorded run but `levels` (+11.9 ps
-setup, +2.9 ps hold), which failed because the voxel partition's report then
-came from an experiment's layout (runs/r17_grade_closure.rst); its `--release`
-run and a clean `make signoff` of it are not yet run. The grade's flat timing (hold -1.1 ps at FF) and the voxel partition's
-utilization miss their own checks, and the
-workload's merge rate falls to 945 at 107 cycles of memory latency (run 13), as
-listed under Open. The grade's RTL, constraints, stage scripts and
+in whole runs that recorded their figures (run 14). Its top was rebuilt in run
+17, with its delay buffers sized to the mean clock arrival, which closes its
+clock spread, and in run 18, whose route stage slows the memory port's read
+data in place so that flat timing meets hold at FF; that top gives SIGNOFF
+PASS in a whole recorded run (runs/r18_grade_flat_hold.rst). One `make
+signoff` from a clean checkout of commit 672a6db gave SIGNOFF PASS with
+`--release` at all three levels of the grade, with 19 of 19 targets passing in
+4,569 s (run 18). The voxel
+partition's utilization misses its own check (59.3% against 58 +- 1% in the
+fixed outline), and the workload's merge rate falls to 945 at 107 cycles of
+memory latency (run 13), as listed under Open. The grade's RTL, constraints, stage scripts and
 configurations are files of their own, so revisions A to C rebuild from the
 same inputs, which `make check-released` checks at every `make signoff`.
 
@@ -50,7 +52,7 @@ same inputs, which `make check-released` checks at every `make signoff`.
 |---|---|---|---|
 | 1.0 | ec7e729 | A and B | SIGNOFF PASS with `--release` at every level of both, on the bench of that commit (runs/r09_release.rst); erratum E1 was found after it |
 | 1.1 | 45ebb89 (design, layouts and sign-off configurations); signed off from a clean checkout of 3a76706 | C (voxel partition and merged top), with revision B's lane | SIGNOFF PASS in whole runs and with `--release` at the voxel partition and the top, in one clean `make signoff` (runs/r12_release_1_1.rst) |
-| 1.2 | 0c425dc (design, layouts and sign-off configurations of the grade); figures in this README from that commit's runs, except the grade top's of run 17 (d0b0ae0), which is not released | speed grade 8533 at all three levels, beside release 1.1 unchanged | SIGNOFF PASS with `--release` at the lane, the voxel partition and the top, in one clean `make signoff` of 4,885 s with 19 of 19 targets passing (runs/r16_clean_signoff_8533.rst); three own checks missed, as listed under Open |
+| 1.2 | 672a6db (design, layouts, sign-off configurations and records of the grade); signed off from a clean checkout of 672a6db | speed grade 8533 at all three levels, beside release 1.1 unchanged | SIGNOFF PASS with `--release` at the lane, the voxel partition and the top, in one clean `make signoff` of 4,569 s with 19 of 19 targets passing (runs/r18_grade_flat_hold.rst); the voxel partition's sizing missed its own check, as listed under Open. An earlier clean run of 0c425dc (run 16) had passed with that commit's top and three listed misses |
 
 ## Targets and results
 
@@ -68,19 +70,19 @@ estimates.
 
 | Target | Specification | Revision A | Revision B | Revision C | Grade 8533 | Run |
 |---|---|---|---|---|---|---|
-| clk_core setup at SS, 30 ps uncertainty | 1.0 GHz | lane +80.1 ps (estimate, SRAM views), voxel +29.7 ps, top +48.4 ps | lane +80.1 ps, top +48.3 ps | voxel +29.7 ps, top +48.3 ps | 0.9375 ns: lane +74.7 ps (estimate, SRAM views), voxel +34.3 ps, top +11.9 ps | sign-off slack, r07, r08, r10; grade: r14, top r17 |
-| clk_core hold at FF, 8 ps uncertainty | positive | lane +11.6 ps, voxel +11.9 ps, top +4.7 ps | lane +11.7 ps, top +4.7 ps | voxel +11.9 ps, top +4.7 ps | lane +11.3 ps, voxel +10.0 ps, top +2.9 ps | sign-off slack; grade: r14, top r17 |
-| Flat timing across the hierarchy | met | setup +23.6 ps, hold +5.7 ps, both modes at SS and FF | setup +23.6 ps, hold +5.7 ps | setup +23.6 ps, hold +5.7 ps | missed: setup +12.1 ps, hold -1.1 ps at FF on the memory port's read data | `make check-flat`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533`, r17 |
+| clk_core setup at SS, 30 ps uncertainty | 1.0 GHz | lane +80.1 ps (estimate, SRAM views), voxel +29.7 ps, top +48.4 ps | lane +80.1 ps, top +48.3 ps | voxel +29.7 ps, top +48.3 ps | 0.9375 ns: lane +74.7 ps (estimate, SRAM views), voxel +34.3 ps, top +11.9 ps | sign-off slack, r07, r08, r10; grade: r14, top r18 |
+| clk_core hold at FF, 8 ps uncertainty | positive | lane +11.6 ps, voxel +11.9 ps, top +4.7 ps | lane +11.7 ps, top +4.7 ps | voxel +11.9 ps, top +4.7 ps | lane +11.3 ps, voxel +10.0 ps, top +3.7 ps | sign-off slack; grade: r14, top r18 |
+| Flat timing across the hierarchy | met | setup +23.6 ps, hold +5.7 ps, both modes at SS and FF | setup +23.6 ps, hold +5.7 ps | setup +23.6 ps, hold +5.7 ps | setup +12.1 ps, hold +4.0 ps, both modes at SS and FF | `make check-flat`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533`, r18 |
 | hclk | 400 MHz, 75 ps setup uncertainty | met | met | met | met | sign-off slack; grade: r14 |
 | Modes | functional, scan shift at 100 MHz | both timed at every corner; every chain shifts | both timed; every chain shifts | both timed; every chain shifts | both timed; every chain shifts | sign-off; `make check-scan`, `make own-revb`, `make own-revc`; grade: `make own-8533` |
 | Port budgets | memory 550 ps, voxels 400 ps, AHB 1,250 ps | met | met | met | met, the same budgets in ns | sign-off sdc, slack; grade: sign-off sdc, slack |
-| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 19.8 ps, top 32.4 ps (clk_core) and 31.2 ps (hclk); levels within 19.2 ps | clock nets unchanged; top 32.7 ps and 31.5 ps, levels within 18.8 ps | as revision B | lane 25.8 ps, voxel 37.3 ps, top 27.0 ps (clk_core) and 19.2 ps (hclk); levels within 15.8 ps | `make check-clock-tree`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533`, r17 |
+| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 19.8 ps, top 32.4 ps (clk_core) and 31.2 ps (hclk); levels within 19.2 ps | clock nets unchanged; top 32.7 ps and 31.5 ps, levels within 18.8 ps | as revision B | lane 25.8 ps, voxel 37.3 ps, top 27.0 ps (clk_core) and 19.2 ps (hclk); levels within 15.8 ps | `make check-clock-tree`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533`, r18 |
 | Outlines | lane 12,720, voxel 14,200, top 83,100 um2 at most | 12,719, 14,196, 83,077 um2 | the same | the same | release 1.1's: 12,719, 14,196, 83,077 um2, with its pins, straps and feed points | sign-off goals; grade: sign-off goals, frozen, rebuilt |
-| Utilization | lanes 52%, voxel 58% | sized at 52.5% and 58.4%; 57.7% and 70.1% routed | the same | the same | sized at 52.5% and 59.3% (voxel missed, outline fixed; a Brent-Kung divider sized it at 58.9% and signed off, but the top did not close around it, r17); 57.8% and 70.9% routed | `make check-utilization`; grade: `make own-8533` |
+| Utilization | lanes 52%, voxel 58% | sized at 52.5% and 58.4%; 57.7% and 70.1% routed | the same | the same | sized at 52.5% and 59.3% (voxel missed, outline fixed; a Brent-Kung divider sized it at 58.9% and signed off, but the top did not close around it, r17 and r18); 57.8% and 70.9% routed | `make check-utilization`; grade: `make own-8533` |
 | Layers | lane M1-M6, voxel M1-M5, top M1-M7 | as specified | as specified | as specified | as specified | sign-off routing; grade: sign-off routing |
 | Static IR drop (estimate) | 1.0% in a partition, 1.5% at the top, 2.5% summed | lane 0.62%, voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.62%, top 1.02% VDD and 0.94% VSS; summed 1.63% | voxel 0.09%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.66%, voxel 0.09%, top 1.08% VDD and 1.00% VSS; summed 1.74% | sign-off ir; `make check-ir`, `make ir-revb`, `make ir-revc`; grade: `make ir-8533` |
 | SLVT share | at most 28% | lane 7.3%, voxel 2.3%, top 3.9% | the same cells | the same cells | lane 6.1%, voxel 1.5%, top 4.8% | `make check-slvt`; grade: `make own-8533` |
-| Idle power | at most 15% of full load | 3.3% (1.27 mW of 38.2 mW, standard cells, TT) | 3.3% (1.273 of 38.236 mW) | 3.3% (1.273 of 38.237 mW) | 3.6% (1.403 of 39.499 mW) | `make check-idle-power`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533` |
+| Idle power | at most 15% of full load | 3.3% (1.27 mW of 38.2 mW, standard cells, TT) | 3.3% (1.273 of 38.236 mW) | 3.3% (1.273 of 38.237 mW) | 3.5% (1.374 of 39.471 mW) | `make check-idle-power`; `make own-revb`, `make own-revc` (r12); grade: `make own-8533`, r18 |
 | Spare cells | 2% of cell area, every clock, 30 um reach | lane 2.83%, voxel 2.53%, top 3.81%; worst reach 10.4, 9.3, 27.1 um | 32 gates used in the lane, 13 at the top | 3 more gates in the voxel partition (101 of 104 clusters whole) | lane 2.83%, voxel 2.50%, top 3.73%; worst reach 10.5, 9.3, 26.5 um | `build/*/reports/final_spares.txt`, r08, r10; grade: `build/*_8533/reports/final_spares.txt` |
 | Pass 0 rate | 950 beats per 1,000 cycles | 1000 | 1000 | 1000 | 1000; 1000 at 107 cycles of memory latency | bench workload run; grade: bench, r13 |
 | Merge rate | 950 entries per 1,000 cycles | 951 on the workload (951 to 969 over 20 scan seeds); 439 on Morton-ordered input | 951 on the workload (goal 951); 662 on Morton-ordered input (goal 640) | as revision B (the same goals) | 951 on the workload and 662 on Morton-ordered input at the bench's 100 cycles; 945 and 640 at 107 cycles (missed) | bench runs, r06; grade: bench, r13 |
@@ -135,7 +137,7 @@ Closed:
   reproduced every recorded figure. A later check of release 1.1 on a machine
   2.2 to 2.5 times slower found its verdicts and figures but took 23,481 s and
   failed `check-scan` on the time-out of the top's bench build; the graph and
-  the bench were changed for both (run 16 states the result beside run 12's).
+  the bench were changed for both (runs 16 and 18 state the result beside run 12's).
 - Hand-off: `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, the
   netlist, SPEF and the SDC of each mode for every level of the three
   revisions, from a table of revisions and levels, with a manifest
@@ -144,7 +146,8 @@ Closed:
   revision C and at the lane, the lane through placement with its placed
   check, equivalence of the placed lane, and early checks of every level of
   release 1.1 and of the grade. `.ci/run` in a fresh clone of bec5cf9 with an
-  empty HOME passed in 823 s, and in a fresh clone of c841a12 in 836 s. An earlier run of 0c425dc, beside the clean run
+  empty HOME passed in 823 s, in a fresh clone of c841a12 in 836 s, and in a
+  fresh clone of 672a6db, beside run 18's clean run, in 918 s. An earlier run of 0c425dc, beside the clean run
   of run 16, failed once on the lane's mutant bench with "Text file busy" from
   the sign-off command starting its own script; `make ci-function` run again
   there passed.
@@ -160,7 +163,15 @@ Closed:
   RTL (`make checks-8533`, with a divider fault that each proof fails on); a
   unit bench of the divider kills the three mutants that the locked bench
   leaves. Own checks: scan shift through every chain, the four-state reset
-  check, SLVT share, idle power, spares and the summed IR drop pass.
+  check, flat timing, clock trees, SLVT share, idle power, spares and the
+  summed IR drop pass (runs 17 and 18); the voxel partition's sizing does not.
+- Run 18 (runs/r18_grade_flat_hold.rst): the grade top's route stage ends by
+  slowing the memory port's read data where they stand, to 10 ps of hold at
+  FF: threshold flavours go to RVT and buffers take the kit's hold buffers in
+  their own sites (44 cells), since flat timing counts the port from a mean
+  arrival 5.8 ps earlier at FF than the top's own. Flat timing passes (hold
+  +4.0 ps at FF, setup +12.1 ps) and is no longer a listed miss; the top gives
+  SIGNOFF PASS in a whole recorded run (setup +11.9 ps, hold +3.7 ps).
 - Run 17 (runs/r17_grade_closure.rst): the grade top's delay buffers are sized
   on the extracted wires to bring each register group to the mean clock
   arrival, so the top's clk_core registers spread over 27.0 ps (was 40.1) and
@@ -178,39 +189,34 @@ Closed:
 
 Open, and weaknesses found:
 
-- The grade's flat timing misses hold at FF by 1.1 ps on the memory port's
-  read data into the register slice (setup +12.1 ps; runs/r17_grade_closure.rst).
-  The flat check had read the constraints before the parasitics, which put its
-  reference register 15 to 27 ps off the routed mean and gave the -4.0/-12.2 ps
-  of run 14; in sign-off's order it reads -0.7 ps there. Flat timing counts the
-  port from the mean of every register, which lies about 10 ps earlier at FF
-  than the top's own mean. Four further attempts (3 ps more hold on the port's
-  inputs, a 7 ps hold margin, partition pins aimed 6 ps late, buffers put ahead
-  of endpoints left short) each came out worse; the hold repair leaves a few
-  endpoints of the slice short although their setup has room. Listed miss of
-  `make own-8533`.
 - The grade's voxel partition is sized at 59.3% in release 1.1's fixed outline
   against 58 +- 1% (its netlist is 1.7% larger, nearly all in the divider's
   Han-Carlson networks). A Brent-Kung borrow network sized it at 58.9% and its
   partition gave SIGNOFF PASS (+18.0/+12.7 ps), but with its views the top's
   tree came out 96 ps later and the top missed its memory port by 17.6 ps; the
-  grade keeps the Han-Carlson divider (run 17). Listed miss of `make own-8533`.
-- The grade top of run 17 has a whole recorded sign-off run only: its
-  `--release` run and a clean `make signoff` from a fresh checkout were not run
-  in this session. Run 16's clean run is of the earlier top (commit 0c425dc).
+  grade keeps the Han-Carlson divider (run 17). Built again in run 18, it gave
+  the same figures: the partition's own clock insertion rose by only 15.6 ps,
+  while the top's tree builder made the top's tree 74 to 94 ps deeper, whose
+  derates take what the port misses; the tree builder's choice was not traced
+  further. One other divider structure has been tried, twice with the same
+  result, so this is not yet a target missed after three attempts. Listed miss
+  of `make own-8533`.
 - The grade's workload merge rate is 945 at 107 cycles of memory read latency,
   below 950 (runs/r13_latency_8533.rst): refill round trips of starved leaves
   and the group boundaries of the first merge pass. Two refills in flight per
   leaf would lift it; that changes the one-request-per-leaf rule and is only
   proposed. The locked bench, at 100 cycles, reports 951.
-- The grade top's hold slack at FF is +2.9 ps.
+- The grade top's hold slack at FF is +3.7 ps, and flat hold +4.0 ps. The
+  top's port hold step uses the kit's hold buffers (`HB1xp67`, `HB2xp67`),
+  which the flow otherwise keeps out of repair; DRC and LVS of sign-off pass
+  with them in.
 - The locked bench checks revision B's ERROR answers only by counting them; the
   stricter register-map run of `eco/revb_bench.patch` was not run on the grade.
 - Run 12 kept no hashes of its DEFs and netlists, so `runs/released_inputs.txt`
-  holds this session's rebuild of the committed flow (run 15), whose verdicts
-  and figures match run 12's. The five-hour bound on a machine 2.2 to 2.5
-  times slower is estimated from run 16's wall time on this machine, not
-  measured there.
+  holds the rebuild of the committed flow of run 15, whose verdicts and
+  figures match run 12's. The five-hour bound on a machine 2.2 to 2.5 times
+  slower is estimated from run 18's wall time on this machine (4,569 s, so
+  about 2.8 to 3.2 h there), not measured there.
 
 - Erratum E1 stays on revisions A and B: a frame whose last pass is its quad
   pass (at most 256 points) and whose last quad is partly filled can end DONE
