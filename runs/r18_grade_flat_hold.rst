@@ -175,8 +175,24 @@ came out 74 to 94 ps deeper (latency 281.7 to 713.0 ps against 207.9 to 618.7
 ps; registers at 691.5 against 595.3 ps on average). On the worst path,
 ``mem_rdata[184]`` to ``partition_rdata[184]``, the port counts from 743.4 ps
 (late derate) and the register's clock comes at 651.9 ps (early derate), so the
-5% derates on the deeper tree take about what the path misses. The tree
-builder's depth was not traced further in this run; the grade keeps the
+5% derates on the deeper tree take about what the path misses.
+
+Traced on the two clock tree databases (``cts.odb`` of the working top and of
+the top built around the Brent-Kung views, both at 4 and at 8 threads with the
+same result): the partitions' clock pins are reached 46 to 63 ps later (voxel
+partition 160.3 against 113.8 ps, lanes 182.3 to 214.7 against 133.9 to 160.0
+ps, at SS, after the tree), the lanes' pins too, although the lanes' views are
+the same. The voxel partition's clock pin has the same load in both views
+(1.57 fF). The path to the voxel partition's pin has one more level, of
+``BUFx4`` cells where the working tree has ``BUFx12``: root, two ``BUFx12``,
+then ``BUFx4`` three times to the pin (673.0 ps from the clock's edge at the
+pin, against 612.7 ps through three ``BUFx12`` and one ``BUFx6f``). The top's
+placement already differs (its timing-driven placement reads the partitions'
+views), and the tree builder clusters the other placement into a deeper tree.
+What limits the sizing is therefore the top's tree builder, not the divider's
+area: a drop-in top around a smaller voxel partition needs a top tree whose
+depth does not follow its placement, for instance a fixed upper tree to the
+partition pins. That was not built in this run. The grade keeps the
 Han-Carlson divider, and the sizing stays a listed miss.
 
 Sign-off of the new top

@@ -197,10 +197,13 @@ Open, and weaknesses found:
   grade keeps the Han-Carlson divider (run 17). Built again in run 18, it gave
   the same figures: the partition's own clock insertion rose by only 15.6 ps,
   while the top's tree builder made the top's tree 74 to 94 ps deeper, whose
-  derates take what the port misses; the tree builder's choice was not traced
-  further. One other divider structure has been tried, twice with the same
-  result, so this is not yet a target missed after three attempts. Listed miss
-  of `make own-8533`.
+  derates take what the port misses: the top's placement follows the
+  partitions' views, and the builder clustered it into one more level of
+  smaller buffers to every partition pin, the unchanged lanes' too. A top
+  tree whose upper levels do not follow placement (not built) is the change
+  that would let a smaller partition in. One other divider structure has been
+  tried, twice with the same result, so this is not yet a target missed after
+  three attempts. Listed miss of `make own-8533`.
 - The grade's workload merge rate is 945 at 107 cycles of memory read latency,
   below 950 (runs/r13_latency_8533.rst): refill round trips of starved leaves
   and the group boundaries of the first merge pass. Two refills in flight per
