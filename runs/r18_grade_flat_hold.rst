@@ -178,8 +178,8 @@ ps; registers at 691.5 against 595.3 ps on average). On the worst path,
 5% derates on the deeper tree take about what the path misses.
 
 Traced on the two clock tree databases (``cts.odb`` of the working top and of
-the top built around the Brent-Kung views, both at 4 and at 8 threads with the
-same result): the partitions' clock pins are reached 46 to 63 ps later (voxel
+the top built around the Brent-Kung views; the latter built at 4 and at 8
+threads with the same result): the partitions' clock pins are reached 46 to 63 ps later (voxel
 partition 160.3 against 113.8 ps, lanes 182.3 to 214.7 against 133.9 to 160.0
 ps, at SS, after the tree), the lanes' pins too, although the lanes' views are
 the same. The voxel partition's clock pin has the same load in both views
