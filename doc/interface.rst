@@ -144,7 +144,8 @@ Registers
 ---------
 
 The registers are 32 bits wide at word addresses. Byte and halfword writes
-update only the bytes that HSIZE and HADDR select. Reserved bits read as 0.
+update only the bytes that HSIZE and HADDR select. Reserved bits read as 0,
+and so do unmapped addresses (0x040 and up).
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +276,11 @@ taken, so the frame always uses the values present at START. Reads and writes
 to other registers are not held.
 
 A START write while BUSY is 1 is ignored and the running frame is not
-affected. A START write with a point count of zero sets ERROR with CODE 1 and
-the failed bit of ``IRQ_PENDING``. A START write while the core domain is in
-reset sets ERROR with CODE 4 and the failed bit.
+affected. A START write with a point count of zero clears DONE and sets ERROR
+with CODE 1 and the failed bit of ``IRQ_PENDING``. A START write while
+``rst_core_n`` is low clears DONE and sets ERROR with CODE 4 and the failed
+bit. A START write whose data phase ends in the first three ``hclk`` cycles
+after ``rst_core_n`` rises either gets that answer or starts the frame.
 
 Frame
 ~~~~~
@@ -292,9 +295,11 @@ The voxel stream obeys AXI4-Stream: once ``vox_tvalid`` is high, it and
 ``vox_tdata`` hold until ``vox_tready``. Back-pressure on the stream or on any
 memory channel slows the frame and loses nothing.
 
-The memory port never has more than one outstanding read for each ID from 0
-to 31, and issues reads with ID 32 only in pass 0. Responses with different
-IDs may arrive in any order or interleaved. Writes use one ID and their
+Each read ID from 0 to 31 has at most one read request outstanding. A request
+that would cross a 4 KB boundary goes out as two bursts with its ID, back to
+back, and both can be outstanding together. Reads with ID 32 are issued only
+in pass 0. Responses with different IDs may arrive in any order or
+interleaved. Writes use one ID and their
 responses arrive in order. No burst crosses a 4 KB boundary. A pass starts
 only after every write response of the previous pass.
 
@@ -303,7 +308,9 @@ design issues no new AR or AW, completes each accepted write burst with WSTRB
 zero, and waits for every outstanding response. If the last pass had started,
 the stream is closed by a voxel whose count is zero, with ``vox_tlast``. The
 frame then ends with ERROR and CODE 2 (SLVERR) or 3 (DECERR), whichever came
-first, and the failed bit of ``IRQ_PENDING``. A new START may follow at once.
+first, and the failed bit of ``IRQ_PENDING``. Where an R beat and a B
+response with errors are taken in the same cycle, the R beat's code counts. A
+new START may follow at once.
 
 The last pass can still have reads open after its last voxel, since a quad read
 fetches whole quads and the beats of a partly filled quad carry no entry.
@@ -336,7 +343,9 @@ answered normally. An ``hclk`` reset during the START handshake, before the
 core domain has taken the configuration and confirmed it three cycles later,
 abandons the start. An ``hclk`` reset during a frame does not disturb the
 frame. STATUS.BUSY then reads 1 until the frame ends, and the end sets DONE or
-ERROR and ``IRQ_PENDING`` as usual.
+ERROR and ``IRQ_PENDING`` as usual. A frame that ends while ``hresetn`` is
+still asserted is not reported: STATUS and ``IRQ_PENDING`` read 0 after the
+release.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -361,4 +370,5 @@ Requests that meet
    * - IRQ_PENDING clear in the cycle that sets the same bit
      - the bit stays set
    * - Core reset and ``hclk`` reset together
-     - each domain resets as above; no frame is pending afterwards
+     - each domain resets as above; no frame is pending afterwards, and STATUS
+       then reads 0 or ERROR with CODE 4 (which one is free)

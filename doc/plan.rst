@@ -535,9 +535,10 @@ First voxel latency
 A frame of one to four points with distinct codes, one point in each lane
 from lane 0 on, has a single quad, and pass 1 is its last pass. Its first
 voxel is taken on the stream exactly 33 cycles after the memory port takes
-the R beat that carries the last lane's point, with ``vox_tready`` held high.
-Both transfers are counted at the ``clk_core`` edge that takes them. The path
-is a chain of registers with no wait:
+the R beat that carries the last lane's point, with ``vox_tready`` held high,
+when that beat is taken 21 or more cycles after the quad read's AR. Both
+transfers are counted at the ``clk_core`` edge that takes them. The path is
+then a chain of registers with no wait:
 
 .. list-table::
    :header-rows: 1
@@ -581,9 +582,13 @@ is a chain of registers with no wait:
 
 The run former and the leaf SRAM are not on this path, because pass 1
 entries go straight to the leaves and an entry for an empty leaf bypasses the
-ring. The run lengths reach the leaves, and the marks of empty leaves and
-lanes reach the merge nodes, before the data, so only the last lane's entry
-decides when the root merge first pushes. The root hands over the next
+ring. With the beat taken 21 or more cycles after the AR, the run lengths
+reach the leaves, and the marks of empty leaves and lanes reach the merge
+nodes, before the data, so only the last lane's entry decides when the root
+merge first pushes. With a faster memory the entry waits for the run lengths
+of all 32 leaves, which the quad pass sends one a cycle: a beat taken t cycles
+after the AR, with t below 21, gives the first voxel 33 + (21 - t) cycles after
+the beat, so 53 cycles for a memory that answers in one cycle. The root hands over the next
 token, a second entry or the end of group mark, one cycle after the first. A
 first voxel that holds several points closes later. The ``counts`` run of the
 testbench holds the design to this figure.
@@ -1101,7 +1106,8 @@ clock arrival:
    * - ``ahb_*``, ``irq``
      - 1,250 ps
    * - ``rst_core_n``
-     - 200 ps, and at most 500 ps to the reset synchronizer
+     - 200 ps, and at most 300 ps more from the pin to the reset synchronizer,
+       which it so reaches at most 500 ps after the mean clock arrival
    * - ``hresetn``
      - 500 ps
    * - ``scan_en``, ``test_mode`` and the scan chains on ``clk_core``
@@ -1295,15 +1301,15 @@ by wires, by the specification in ns or by the shift clock stay as they are.
    * - Crossing bound between ``clk_core`` and ``hclk``
      - 1,000 ps
      - 937.5 ps
-   * - ``rst_core_n`` to the reset synchronizer
-     - 1,300 ps
-     - 1,300 ps
+   * - ``rst_core_n`` to the reset synchronizer, past the port budget
+     - 300 ps
+     - 300 ps
 
 The channel keeps its 160 ps of repeated wire and 40 ps of clock offset,
 because neither gets faster with the clock. The crossing bound stays one
 ``clk_core`` period, shorter than the synchronizer latency that the START
-handshake counts on. The reset bound is written from the port budget and the
-mean clock arrival, not from the period.
+handshake counts on. The reset bound follows the port budget, not the
+period.
 
 The repair margins of the flow are absolute and stay as they are: setup 10 ps
 and hold 8 ps after the clock tree, hold 15 ps on the global routes and 5 ps on
