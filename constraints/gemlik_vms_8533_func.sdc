@@ -44,14 +44,13 @@ set hclk_outside [at_mean_arrival hclk]
 
 # Core reset
 # rst_core_n is asserted asynchronously and released through the reset
-# synchronizer. Its path to the synchronizer is bounded to 300 ps past the
-# port budget, and hold (removal) is not checked. The input delay counts from
-# the mean clock arrival at the top's registers, which is about 600 ps once
-# the top's tree is balanced to the partitions, and -ignore_clock_latency
-# does not take that away, so the bound adds 800 ps for it.
+# synchronizer. Its path from the pin to the synchronizer may take 300 ps past
+# the port budget of 200 ps, and hold (removal) is not checked. The input delay
+# counts from the mean clock arrival and the bound ends at the synchronizer's
+# own clock arrival, both as measured on the layout, so the bound is 500 ps.
 set_input_delay {*}$core_outside -max 200 [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
-set_max_delay 1300 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 500 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # Memory port

@@ -235,8 +235,10 @@ Every min delay is 0. Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R``
 and outputs with a 4 fF load. Paths between ``clk_core`` and ``hclk`` are
 bounded to 1,000 ps without clock latency and their hold is not checked,
 because every crossing passes a synchronizer or a handshake. The path from
-``rst_core_n`` to the reset synchronizer is bounded to 300 ps past its
-functional budget, and its removal is not checked.
+``rst_core_n`` to the reset synchronizer may take 300 ps past the port budget:
+it is bounded to 500 ps in the functional mode and 2,300 ps in shift mode,
+from the mean clock arrival to the synchronizer's own clock arrival, and its
+removal is not checked.
 
 Resets
 ------

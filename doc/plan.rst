@@ -1107,7 +1107,7 @@ clock arrival:
      - 1,250 ps
    * - ``rst_core_n``
      - 200 ps, and at most 300 ps more from the pin to the reset synchronizer,
-       which it so reaches at most 500 ps after the mean clock arrival
+       so 500 ps from the mean clock arrival to the synchronizer's own
    * - ``hresetn``
      - 500 ps
    * - ``scan_en``, ``test_mode`` and the scan chains on ``clk_core``
