@@ -125,7 +125,7 @@ $(REVB)/top/final.gds: $(REVB)/top/final.odb $(REVB)/lane/final.gds scripts/merg
 
 # Testbench runs of revision B on its RTL
 bench-revb: $(REVB_SRC)/applied
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(REVB)/bench BENCH_MISSES=pass_end \
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REVB)/bench BENCH_MISSES="$(BENCH_MISSES)" \
 	  BENCH_RTL="$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/gemlik_vms_revb.json"))["files"]))')" \
 	  BENCH_TB="$(addprefix $(REVB_SRC)/,$(BENCH_TB))" BENCH_MODELS="$(addprefix $(REVB_SRC)/,$(BENCH_MODELS))"
 

@@ -84,6 +84,7 @@ module gemlik_tb_memory (
   int wready_every = 0;
   longint wready_blocked_until = 0;
   longint awready_blocked_until = 0;
+  longint arready_gated_until = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
   // error injection
@@ -106,6 +107,13 @@ module gemlik_tb_memory (
   int          quick_latency;
   logic [1:0]  quick_resp;
   int          quick_serial;
+
+  // holds that start on a memory event
+  int          arready_gate_cycles;
+  int          wready_hold_cycles;
+  logic        wready_hold_on_burst;
+  longint      arready_gate_start;
+  longint      wready_hold_start;
 
   // R beats and B responses given in each pass
   int          pass_beats [8];
@@ -137,6 +145,11 @@ module gemlik_tb_memory (
     quick_latency = 0;
     quick_resp = 2'b00;
     quick_serial = -1;
+    arready_gate_cycles = 0;
+    wready_hold_cycles = 0;
+    wready_hold_on_burst = 1'b0;
+    arready_gate_start = -1;
+    wready_hold_start = -1;
     keep_going = 1'b0;
     faults = 0;
     first_fault = "";
@@ -231,6 +244,19 @@ module gemlik_tb_memory (
     awready_blocked_until = longint'(cycle) + longint'(cycles);
   endtask
 
+  // From the first scratch read on, hold ARREADY low for cycles while any read is open.
+  task automatic gate_arready(input int cycles);
+    arready_gate_cycles = cycles;
+    arready_gate_start = -1;
+  endtask
+
+  // Hold WREADY low for cycles from the first W beat offered, or from the first whole burst.
+  task automatic hold_wready(input int cycles, input logic after_burst);
+    wready_hold_cycles = cycles;
+    wready_hold_on_burst = after_burst;
+    wready_hold_start = -1;
+  endtask
+
   task automatic set_wready_percent(input int percent);
     wready_percent = percent;
   endtask
@@ -310,12 +336,23 @@ module gemlik_tb_memory (
       writes[0].received++;
       if (writes[0].received == writes[0].beats) begin
         response_t response;
+        if (wready_hold_cycles > 0 && wready_hold_on_burst) begin
+          start_wready_hold();
+        end
         response.ready = longint'(cycle) + longint'(WRITE_LATENCY);
         response.resp = 2'b00;
         responses.push_back(response);
         void'(writes.pop_front());
       end
     end
+  endtask
+
+  task automatic start_wready_hold();
+    wready_hold_start = longint'(cycle);
+    wready_blocked_until = longint'(cycle) + longint'(wready_hold_cycles);
+    wready_hold_cycles = 0;
+    $display("memory: WREADY held low for %0d cycles from cycle %0d", wready_blocked_until - longint'(cycle),
+             cycle);
   endtask
 
   function automatic int find_serial(input int serial);
@@ -405,6 +442,13 @@ module gemlik_tb_memory (
           quick_armed = 1'b0;
         end
         reads.push_back(burst);
+        if (arready_gate_cycles > 0 && arid != 6'd32) begin
+          arready_gate_start = longint'(cycle);
+          arready_gated_until = longint'(cycle) + longint'(arready_gate_cycles);
+          arready_gate_cycles = 0;
+          $display("memory: ARREADY held low while a read is open for %0d cycles from cycle %0d",
+                   arready_gated_until - longint'(cycle), cycle);
+        end
       end
       if (awvalid && awready) begin
         write_burst_t burst;
@@ -418,6 +462,9 @@ module gemlik_tb_memory (
         burst.beats = int'(awlen) + 1;
         burst.received = 0;
         writes.push_back(burst);
+      end
+      if (wvalid && wready_hold_cycles > 0 && !wready_hold_on_burst) begin
+        start_wready_hold();
       end
       if (wvalid && wready) begin
         write_beat_t beat;
@@ -500,7 +547,8 @@ module gemlik_tb_memory (
       end
 
       // drive the readies for the next cycle
-      arready <= pattern(arready_percent, arready_hold, arready_every);
+      arready <= pattern(arready_percent, arready_hold, arready_every)
+                 && !(longint'(cycle) < arready_gated_until && reads.size() > 0);
       awready <= pattern(awready_percent, awready_hold, awready_every)
                  && longint'(cycle) >= awready_blocked_until;
       wready <= pattern(wready_percent, wready_hold, wready_every)

@@ -36,15 +36,10 @@ module gemlik_tb_traffic
 
   // verilator lint_off BLKSEQ
 
-  // The error reaches the voxel partition through the port slices and its
-  // input registers, so AR, AW and strobed W offered up to this many cycles
-  // after the failing response are still in flight and are not held against it.
-  localparam int DRAIN_GRACE = 8;
-
-  // Under WREADY back-pressure, beats formed before the error wait in the
-  // partition and port registers and must keep their strobes, so this many
-  // strobed beats past the grace window are still allowed.
-  localparam int DRAIN_BEATS = 6;
+  // Counted from the cycle that takes the failing response as cycle 0, an AR or
+  // AW first offered in this cycle or later breaks the drain, and so does a W
+  // beat with strobes. A request offered earlier holds until it is taken.
+  localparam int REACTION = 2;
 
   // Valids may still be high for a few edges after rst_core_n falls (the
   // synchronizer asserts at once, the flops reset on the next edges) and must
@@ -67,6 +62,7 @@ module gemlik_tb_traffic
     logic [31:0]  strb;
     logic         last;
     longint       cycle;
+    longint       offered;
   } write_beat_t;
 
   // frame and plan
@@ -106,9 +102,17 @@ module gemlik_tb_traffic
 
   // error state
   longint      error_cycle;
-  int          late_strobed_beats;
   int          error_code;
   int          error_pass;
+  logic        error_ar_waiting;
+  logic        error_w_waiting;
+
+  // requests that broke the drain, with their first and last offsets from the error
+  int          late_reads;
+  int          late_writes;
+  int          late_beats;
+  longint      late_first;
+  longint      late_last;
 
   // figures
   longint      point_first;
@@ -137,6 +141,7 @@ module gemlik_tb_traffic
   logic [255:0] last_wdata;
   logic [31:0] last_wstrb;
   logic        last_wlast;
+  longint      w_offered;
 
   logic        error_found;
 
@@ -196,6 +201,7 @@ module gemlik_tb_traffic
     last_wdata = '0;
     last_wstrb = '0;
     last_wlast = 1'b0;
+    w_offered = 0;
   endtask
 
   task automatic clear_frame();
@@ -219,9 +225,15 @@ module gemlik_tb_traffic
     passes_checked = 0;
     error_found = 1'b0;
     error_cycle = 0;
-    late_strobed_beats = 0;
     error_code = 0;
     error_pass = -1;
+    error_ar_waiting = 1'b0;
+    error_w_waiting = 1'b0;
+    late_reads = 0;
+    late_writes = 0;
+    late_beats = 0;
+    late_first = 0;
+    late_last = 0;
     point_first = 0;
     point_last = 0;
     point_beats = 0;
@@ -446,14 +458,27 @@ module gemlik_tb_traffic
       error_cycle = longint'(cycle);
       error_code = (resp == RESP_SLVERR) ? 2 : 3;
       error_pass = read_pass;
+      error_ar_waiting = arvalid && !arready;
+      error_w_waiting = wvalid && !wready;
       $display("traffic: %s %s on %s in pass %0d at cycle %0d, draining", frame_name,
                (resp == RESP_SLVERR) ? "SLVERR" : "DECERR", channel, read_pass, cycle);
     end
   endtask
 
   function automatic logic draining(input longint offered);
-    return error_found && offered > error_cycle + longint'(DRAIN_GRACE);
+    return error_found && offered >= error_cycle + longint'(REACTION);
   endfunction
+
+  function automatic int late_requests();
+    return late_reads + late_writes + late_beats;
+  endfunction
+
+  task automatic note_late(input longint offered);
+    if (late_requests() == 1) begin
+      late_first = offered - error_cycle;
+    end
+    late_last = offered - error_cycle;
+  endtask
 
   // Check a pass 1 read: one quad per burst, ID from the quad's place in its group.
   task automatic check_quad_read(input logic [39:0] addr, input int beats, input logic [5:0] id);
@@ -613,12 +638,11 @@ module gemlik_tb_traffic
     key = addr[39:5];
     write_hits[key] = write_hits.exists(key) ? write_hits[key] + 1 : 1;
     entries = 0;
-    if (draining(beat.cycle) && beat.strb != '0) begin
-      late_strobed_beats++;
-      if (late_strobed_beats > DRAIN_BEATS) begin
-        fail($sformatf("%s pass %0d: write at %h carries strobes %0d cycles after the error, %0d such beats",
-                       frame_name, pass, addr, beat.cycle - error_cycle, late_strobed_beats));
-      end
+    if (draining(beat.offered) && beat.strb != '0) begin
+      late_beats++;
+      note_late(beat.offered);
+      fail($sformatf("%s pass %0d: W beat at %h with strobes %h offered %0d cycles after the error",
+                     frame_name, pass, addr, beat.strb, beat.offered - error_cycle));
     end
     for (int slot = 0; slot < 4; slot++) begin
       logic [7:0] strobes;
@@ -765,10 +789,19 @@ module gemlik_tb_traffic
         fail("memory traffic outside a frame");
       end
       if (ar_offer && draining(longint'(cycle))) begin
-        fail($sformatf("%s: AR offered %0d cycles after the error", frame_name, longint'(cycle) - error_cycle));
+        late_reads++;
+        note_late(longint'(cycle));
+        fail($sformatf("%s: AR with ID %0d at %h offered %0d cycles after the error", frame_name, arid,
+                       araddr, longint'(cycle) - error_cycle));
       end
       if (aw_offer && draining(longint'(cycle))) begin
-        fail($sformatf("%s: AW offered %0d cycles after the error", frame_name, longint'(cycle) - error_cycle));
+        late_writes++;
+        note_late(longint'(cycle));
+        fail($sformatf("%s: AW at %h offered %0d cycles after the error", frame_name, awaddr,
+                       longint'(cycle) - error_cycle));
+      end
+      if (wvalid && (!last_wvalid || last_wready)) begin
+        w_offered = longint'(cycle);
       end
 
       // follow the handshakes
@@ -806,6 +839,7 @@ module gemlik_tb_traffic
         beat.strb = wstrb;
         beat.last = wlast;
         beat.cycle = longint'(cycle);
+        beat.offered = w_offered;
         early_beats.push_back(beat);
       end
       match_writes();

@@ -2021,6 +2021,361 @@ module gemlik_vms_tb;
     end
   endtask
 
+  // Drain runs. Each holds one channel of the memory around a failing
+  // response, so that requests formed before the error are still waiting
+  // when it is taken and the reaction of the design shows at the port.
+
+  localparam int HELD_LIMIT = 20_000;
+
+  // Point beat 44 of held_w_long is one of the last that the port takes before
+  // the held writes stop the points, so the error waits behind stalled points.
+  localparam int HELD_LONG_BEAT = 44;
+
+  // The point buffer of the runs below leaves room for 2^24 points before the scratch buffers.
+  localparam logic [39:0] DISTINCT_POINTS = 40'h02_0000_0000;
+  localparam logic [39:0] DISTINCT_SCRATCH0 = 40'h02_1000_0000;
+  localparam logic [39:0] DISTINCT_SCRATCH1 = 40'h02_2000_0000;
+
+  string        held_faults [$];
+
+  // Make random points with distinct codes. A bijection of the point index on
+  // 24 bits gives x, y and z of 8 bits each, which scale 1 quantizes to themselves.
+  task automatic make_distinct_case(input string name, input int points);
+    case_words.delete();
+    for (int index = 0; index < points; index++) begin
+      logic [23:0] mixed;
+      mixed = 24'(index) * 24'h9E_3779;
+      mixed = mixed ^ (mixed >> 12);
+      mixed = mixed * 24'h85_EBCB;
+      mixed = mixed ^ (mixed >> 11);
+      case_words.push_back({16'(index) ^ 16'hA5C3, 8'd0, mixed[23:16], 8'd0, mixed[15:8], 8'd0, mixed[7:0]});
+    end
+    case_name = name;
+    case_points = points;
+    case_origin_x = '0;
+    case_origin_y = '0;
+    case_origin_z = '0;
+    case_scale = 16'h0100;
+    case_point_addr = DISTINCT_POINTS;
+    case_scratch0 = DISTINCT_SCRATCH0;
+    case_scratch1 = DISTINCT_SCRATCH1;
+    case_depth = RUN_DEPTH;
+    model_case(case_quads, case_passes, case_fanin, case_pass_runs, case_run_lengths, case_entries,
+               case_voxels);
+  endtask
+
+  task automatic held_fault(input string check);
+    held_faults.push_back(check);
+    $display("bench: %s: check failed: %s", case_name, check);
+  endtask
+
+  // Collect the faults of the bench modules, and end the run on the first one.
+  task automatic held_verdict(input string name);
+    if (u_memory.faults > 0) begin
+      held_faults.push_back(u_memory.first_fault);
+    end
+    if (u_traffic.faults > 0) begin
+      held_faults.push_back(u_traffic.first_fault);
+    end
+    if (u_sink.faults > 0) begin
+      held_faults.push_back(u_sink.first_fault);
+    end
+    if (held_faults.size() > 0) begin
+      $display("BENCH FAIL %s: %s%s", name, held_faults[0],
+               (held_faults.size() > 1) ? $sformatf(" (%0d more checks failed)", held_faults.size() - 1) : "");
+      $fatal(1, "%s: %s", name, held_faults[0]);
+    end
+  endtask
+
+  task automatic test_held(input string name);
+    int points;
+    int cycles;
+    logic hold_reads;
+    logic after_burst;
+    logic on_read;
+    int pass;
+    int ordinal;
+    logic [1:0] resp;
+    int code;
+    logic ended;
+    logic waiting;
+    logic [31:0] status;
+    logic [31:0] pending;
+    string channel;
+    string held;
+
+    // choose the frame, the hold and the failing response
+    hold_reads = 1'b0;
+    after_burst = 1'b0;
+    on_read = 1'b1;
+    resp = RESP_SLVERR;
+    case (name)
+      "held_ar": begin
+        points = 256;
+        cycles = 400;
+        hold_reads = 1'b1;
+        pass = 1;
+        ordinal = 1;
+      end
+      "held_w": begin
+        points = 229;
+        cycles = 400;
+        pass = 0;
+        ordinal = 40;
+      end
+      "held_w_long": begin
+        points = 2404;
+        cycles = 3000;
+        pass = 0;
+        ordinal = HELD_LONG_BEAT;
+        void'($value$plusargs("held_beat=%d", ordinal));
+      end
+      "held_b": begin
+        points = 229;
+        cycles = 400;
+        after_burst = 1'b1;
+        on_read = 1'b0;
+        pass = 0;
+        ordinal = 1;
+        resp = RESP_DECERR;
+      end
+      default: fail($sformatf("no drain case %s", name));
+    endcase
+    code = (resp == RESP_SLVERR) ? CODE_SLVERR : CODE_DECERR;
+    channel = on_read ? "R beat" : "B response";
+    held = hold_reads ? "ARREADY" : "WREADY";
+
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    make_distinct_case(name, points);
+    program_case();
+    prepare_case();
+    u_memory.keep_going = 1'b1;
+    u_traffic.keep_going = 1'b1;
+    u_sink.keep_going = 1'b1;
+    if (hold_reads) begin
+      u_memory.gate_arready(cycles);
+    end else begin
+      u_memory.hold_wready(cycles, after_burst);
+    end
+    u_memory.arm_error(on_read, pass, ordinal, resp);
+    $display("bench: %s will get %s on %s %0d of pass %0d, %s held for %0d cycles", name, resp_name(resp),
+             channel, ordinal, pass, held, cycles);
+    start_frame();
+    await_end(longint'(HELD_LIMIT) + longint'(cycles), ended);
+
+    // the error must have been taken while the held channel waited
+    if (!u_memory.injected) begin
+      held_fault("the memory never gave the error response");
+    end else if (u_traffic.error_code != code) begin
+      held_fault($sformatf("the design never took the %s response", resp_name(resp)));
+    end else begin
+      waiting = hold_reads ? u_traffic.error_ar_waiting : u_traffic.error_w_waiting;
+      if (!waiting) begin
+        held_fault($sformatf("no request waited on %s when the error was taken, so the drain went unchecked",
+                             held));
+      end
+    end
+    if ((hold_reads ? u_memory.arready_gate_start : u_memory.wready_hold_start) < 0) begin
+      held_fault("the hold never started");
+    end
+    $display("bench: %s: %0d ARs, %0d AWs and %0d W beats with strobes offered after the error, from %0d to %0d cycles after it",
+             name, u_traffic.late_reads, u_traffic.late_writes, u_traffic.late_beats, u_traffic.late_first,
+             u_traffic.late_last);
+
+    // judge the frame end
+    if (!ended) begin
+      held_fault($sformatf("no irq within %0d cycles", HELD_LIMIT + cycles));
+      held_verdict(name);
+    end
+    @(posedge hclk);
+    u_ahb.read_word(REG_STATUS, status);
+    u_ahb.read_word(REG_IRQ_PENDING, pending);
+    if (status !== failed_status(code)) begin
+      held_fault($sformatf("STATUS %h, expected ERROR with CODE %0d", status, code));
+    end
+    if (pending !== IRQ_FAILED) begin
+      held_fault($sformatf("IRQ_PENDING %h, expected the failed bit alone", pending));
+    end
+    if (end_reads_owed != 0 || end_writes_owed != 0) begin
+      held_fault($sformatf("BUSY fell with %0d reads and %0d writes owed by the memory", end_reads_owed,
+                           end_writes_owed));
+    end
+    u_traffic.end_frame(1'b0);
+    u_sink.end_frame(1'b0, u_traffic.error_pass == case_passes);
+    $display("bench: %s ended %0d cycles after START", name, end_cycle - frame_started);
+    held_verdict(name);
+    clear_irq(IRQ_FAILED);
+  endtask
+
+  // Largest point counts. Pass 0 of such a frame reads for millions of
+  // cycles, so only its first point reads are watched, and a core reset then
+  // ends the frame.
+
+  localparam logic [39:0] BIG_POINTS = 40'h00_0000_0E80;
+  localparam logic [39:0] BIG_SCRATCH0 = 40'h10_0000_0000;
+  localparam logic [39:0] BIG_SCRATCH1 = 40'h20_0000_0000;
+  localparam int BIG_WINDOW = 4_000;
+  localparam int BIG_GAP = 400;
+
+  // point reads of the watched window
+  logic         point_watch;
+  logic [39:0]  point_next;
+  int           point_reads;
+  longint       point_beats;
+  longint       point_first_cycle;
+  longint       point_last_cycle;
+  longint       point_gap;
+
+  initial begin
+    point_watch = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (point_watch && mem_arvalid && mem_arready && mem_arid == 6'(POINT_ID)) begin
+      int beats;
+      beats = int'(mem_arlen) + 1;
+      if (beats > 16) begin
+        held_fault($sformatf("point read %0d at %h has %0d beats, more than 16", point_reads, mem_araddr, beats));
+      end
+      if (int'(mem_araddr[11:0]) + 32 * beats > 4096) begin
+        held_fault($sformatf("point read %0d at %h of %0d beats crosses a 4 KB boundary", point_reads, mem_araddr,
+                             beats));
+      end
+      if (mem_araddr != point_next) begin
+        held_fault($sformatf("point read %0d at %h, the next point beat is at %h", point_reads, mem_araddr,
+                             point_next));
+      end
+      if (point_reads == 0) begin
+        point_first_cycle = longint'(core_cycle);
+      end else if (longint'(core_cycle) - point_last_cycle > point_gap) begin
+        point_gap = longint'(core_cycle) - point_last_cycle;
+      end
+      point_last_cycle = longint'(core_cycle);
+      point_next = mem_araddr + 40'(32 * beats);
+      point_reads++;
+      point_beats += longint'(beats);
+    end
+  end
+
+  task automatic big_frame(input int points);
+    longint waited;
+    case_name = $sformatf("big_%06h", points);
+    case_points = points;
+    case_words.delete();
+    case_origin_x = '0;
+    case_origin_y = '0;
+    case_origin_z = '0;
+    case_scale = 16'h0100;
+    case_point_addr = BIG_POINTS;
+    case_scratch0 = BIG_SCRATCH0;
+    case_scratch1 = BIG_SCRATCH1;
+    case_depth = RUN_DEPTH;
+    plan_frame(longint'(points), case_quads, case_passes, case_fanin);
+    case_pass_runs.delete();
+    case_run_lengths.delete();
+    case_entries.delete();
+    case_voxels.delete();
+    program_case();
+    prepare_case();
+    point_next = BIG_POINTS;
+    point_reads = 0;
+    point_beats = 0;
+    point_first_cycle = -1;
+    point_last_cycle = -1;
+    point_gap = 0;
+    point_watch = 1'b1;
+    start_frame();
+
+    // watch the point reads from the first one on
+    waited = 0;
+    while (point_reads == 0 && waited < longint'(BIG_GAP)) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (point_reads == 0) begin
+      held_fault($sformatf("no point read within %0d cycles of START", BIG_GAP));
+    end else begin
+      while (longint'(core_cycle) < point_first_cycle + longint'(BIG_WINDOW)) begin
+        @(posedge clk_core);
+      end
+      if (longint'(core_cycle) - point_last_cycle > point_gap) begin
+        point_gap = longint'(core_cycle) - point_last_cycle;
+      end
+      if (point_gap > longint'(BIG_GAP)) begin
+        held_fault($sformatf("%0d cycles without a point read, %0d reads of %0d beats in all", point_gap,
+                             point_reads, point_beats));
+      end
+    end
+    point_watch = 1'b0;
+    $display("bench: %s: %0d point reads of %0d beats up to %h in the first %0d cycles, longest gap %0d cycles",
+             case_name, point_reads, point_beats, point_next, BIG_WINDOW, point_gap);
+
+    // end the frame by a core reset
+    core_reset_pulse();
+    repeat (20) @(posedge clk_core);
+    wait_not_busy("after the core reset that ends a large frame");
+    wait_irq(400, "core reset of a large frame");
+    expect_status_code4("after the core reset that ends a large frame");
+    clear_irq(IRQ_FAILED);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (30) @(posedge clk_core);
+    u_traffic.abandon_frame();
+    u_sink.abandon_frame();
+  endtask
+
+  task automatic test_big_count();
+    int counts [3];
+    counts = '{32'hFF_FFFD, 32'hFF_FFFE, 32'hFF_FFFF};
+    u_memory.keep_going = 1'b1;
+    u_traffic.keep_going = 1'b1;
+    u_sink.keep_going = 1'b1;
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    foreach (counts[index]) begin
+      big_frame(counts[index]);
+    end
+    held_verdict("big_count");
+  endtask
+
+  // Pass 1 rate. Random points with distinct codes at fan-in 12, 16 and 12
+  // again in a frame of three merge passes, with no back-pressure.
+
+  localparam int PASS1_GOAL = 950;
+
+  task automatic test_pass1_rate();
+    int counts [3];
+    int fanins [3];
+    longint rate;
+    counts = '{1100, 2000, 9000};
+    fanins = '{12, 16, 12};
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    foreach (counts[index]) begin
+      make_distinct_case($sformatf("pass1_%0d", counts[index]), counts[index]);
+      if (case_fanin != fanins[index] || case_passes < 2) begin
+        fail($sformatf("%s: %0d merge passes of fan-in %0d, the run needs fan-in %0d and a pass after pass 1",
+                       case_name, case_passes, case_fanin, fanins[index]));
+      end
+      program_case();
+      prepare_case();
+      start_frame();
+      wait_irq(frame_limit(), case_name);
+      finish_done();
+      if (u_traffic.write_entries[1] == 0) begin
+        held_fault("pass 1 wrote no entry");
+        rate = 0;
+      end else begin
+          rate = u_traffic.write_entries[1] * 1000 / (u_traffic.write_last[1] - u_traffic.write_first[1] + 1);
+      end
+      $display("bench: %s pass 1 wrote %0d entries from cycle %0d to %0d", case_name, u_traffic.write_entries[1],
+               u_traffic.write_first[1], u_traffic.write_last[1]);
+      $display("FIGURE pass1_entries_per_kcycle_%0d %0d", counts[index], rate);
+      if (rate < longint'(PASS1_GOAL)) begin
+        held_fault($sformatf("pass 1 took %0d entries per 1000 cycles, the goal is %0d", rate, PASS1_GOAL));
+      end
+    end
+    held_verdict("pass1_rate");
+  endtask
+
   // test selection
   logic test_ready;
 
@@ -2030,7 +2385,8 @@ module gemlik_vms_tb;
       test_name = "workload";
     end
     $display("bench: test %s, clk_core period %0.3f ns", test_name, period_ns);
-    if (!(test_name inside {"workload", "morton", "counts", "slverr", "decerr", "core_reset", "hclk_reset", "stalls", "ahb", "boundary", "wide", "pass_end"})) begin
+    if (!(test_name inside {"workload", "morton", "counts", "slverr", "decerr", "core_reset", "hclk_reset", "stalls", "ahb", "boundary", "wide", "pass_end",
+                         "held_ar", "held_w", "held_w_long", "held_b", "big_count", "pass1_rate"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     reset_all();
@@ -2137,6 +2493,30 @@ module gemlik_vms_tb;
     wait (test_ready);
     if (test_name == "pass_end") begin
       test_pass_end();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name inside {"held_ar", "held_w", "held_w_long", "held_b"}) begin
+      test_held(test_name);
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "big_count") begin
+      test_big_count();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "pass1_rate") begin
+      test_pass1_rate();
       finish_test();
     end
   end
