@@ -107,8 +107,11 @@ run that covers it. A second review of the plan added cases N1 to N5.
        merge rate.
      - high
      - Groups are prefetched. Each leaf queues its next run length, and an
-       end-of-group mark travels through the tree to the root.
-     - ``merge_entries_per_kcycle`` in ``workload``
+       end-of-group mark travels through the tree to the root. Pass 1 reads
+       its quads ahead of the merge, and with a fan-in of 16 or less its odd
+       groups take leaves 4 to 7, so short groups overlap their round trips.
+     - ``merge_entries_per_kcycle`` in ``workload``; ``pass1_rate`` (fan-in
+       12 and 16)
    * - N3
      - A configuration write just after START could reach the shadow
        registers during the copy.

@@ -214,7 +214,9 @@ cross a 4 KB boundary, and a split burst keeps its ID.
      - one burst of ``D`` beats for each quad
    * - 1
      - for each group, one burst of ``D`` beats for each of its ``F/4`` quads;
-       quad j of a group fills leaf j of every lane, ID ``4 j``
+       quad j of a group fills leaf j of every lane, ID ``4 j``, and with
+       ``F`` of 16 or less quad j of an odd group fills leaf j + 4, ID
+       ``4 j + 16``
      - each output run, in bursts of up to 16 beats
    * - 2 and later
      - a refill of 16 entries (4 beats) for each leaf request, ID ``4 leaf + lane``
@@ -241,9 +243,17 @@ The voxel partition starts group g+1 of a pass when group g is completely
 fetched and group g-1 has left the root. Starting a group means sending every
 leaf its run length and loading the leaf's fetch address and remaining count.
 So at most two groups are in the leaves, and each leaf queues its next run
-length behind its current one. In pass 1 the quad reads of the next group are
-issued while the current group merges, which keeps the tree busy across the
-boundaries of short groups.
+length behind its current one.
+
+Pass 1 reads ahead of that rule. Its quad reads walk the groups on their own,
+while the current group is still being fetched, and the run lengths follow on
+a second walk that keeps to two groups in the leaves. A quad's read waits only
+until the previous read with its ID has delivered its last beat, so each ID
+still has one read outstanding. With a fan-in of 16 or less, even groups use
+leaves 0 to 3 of each lane and odd groups leaves 4 to 7, so two groups in
+flight never share a leaf or an ID, and their responses can return in any
+order. A group of ``F D`` entries then merges at one entry a cycle although
+its reads take a round trip of about 110 cycles.
 
 End of group marks
 ~~~~~~~~~~~~~~~~~~

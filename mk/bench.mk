@@ -46,12 +46,9 @@ bench-build: $(BENCH_EXE)
 # Run every entry in turn; a run passes when its last bench line is BENCH PASS.
 # BENCH_MISSES lists the runs that are known to fail on these sources, each a miss
 # that stays in: it is reported and not counted, and a listed run that passes
-# fails the target, so that the list cannot go stale. The working tree is
-# revision A, whose pass_end run fails on erratum E1. The RTL also stops too late
-# after an error response (slverr, decerr and the held runs), reads the first
-# points of the largest frames in one burst across 4 KB (big_count) and merges
-# pass 1 below the rate goal (pass1_rate).
-BENCH_MISSES ?= pass_end slverr decerr held_ar held_w held_w_long held_b big_count pass1_rate
+# fails the target, so that the list cannot go stale. Every run passes on these
+# sources.
+BENCH_MISSES ?=
 bench: $(BENCH_EXE)
 	@failed=0; started=$$(date +%s%N); \
 	for run in $(BENCH_RUNS); do \

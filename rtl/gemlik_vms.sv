@@ -511,6 +511,8 @@ module gemlik_vms
   top_mem_slice u_mem_slice (
     .clk               (slice_clk),
     .rst_n             (core_rst_n),
+    .pass_start        (pass_start),
+    .pass_kind         (pass_kind),
     .partition_arvalid (voxel_arvalid),
     .partition_arready (voxel_arready),
     .partition_arid    (voxel_arid),

@@ -62,6 +62,7 @@ module voxel_refill
   localparam int POINT_BURST = 16;
   localparam int QUAD_POINTS = 4 * RUN_DEPTH;
   localparam int QUAD_BLOCKS = RUN_DEPTH / 4;
+  localparam int QUAD_BEAT_BITS = $clog2(RUN_DEPTH);
 
   // Queue up to two beats for each lane behind its shift buffer. A refill
   // is four beats for one lane, which that lane takes in 16 cycles, and
@@ -102,7 +103,7 @@ module voxel_refill
   logic        fetch_placed;
   logic [19:0] fetch_block;
   logic [39:0] fetch_addr;
-  logic [21:0] fetch_beats;
+  logic [22:0] fetch_beats;
   logic [5:0]  fetch_id;
   logic [5:0]  reads_open;
   logic [7:0]  page_beats;
@@ -110,7 +111,7 @@ module voxel_refill
   logic        ar_push;
   logic        fetch_load;
   logic [19:0] load_block;
-  logic [21:0] load_beats;
+  logic [22:0] load_beats;
   logic [5:0]  load_id;
 
   // group walk
@@ -127,8 +128,27 @@ module voxel_refill
   logic        quad_due;
   logic        walk_step;
   logic        walk_quad;
+  logic        walk_blocked;
+  logic        walk_to_quad;
+  logic [2:0]  walk_next_quad;
+  logic        banked;
+  logic        walk_bank;
+  logic        walk_next_bank;
+  logic        walk_next_in_group;
+  logic        send_bank;
   logic        group_start;
   logic        fetched;
+
+  // pass 1 run length walk
+  logic        send_walking;
+  logic [4:0]  send_leaf;
+  logic [23:0] send_rest;
+  logic        send_more;
+  logic        send_in_group;
+  logic        send_start;
+  logic        send_step;
+  logic [2:0]  groups_ahead;
+  logic        opened;
 
   // leaf table
   logic [31:0][19:0] leaf_block;
@@ -136,7 +156,9 @@ module voxel_refill
   logic [31:0][4:0]  leaf_deliver;
   logic [31:0]       leaf_fetching;
   logic [31:0]       leaf_pending;
-  logic [7:0][1:0]   quad_lane;
+  logic [7:0][QUAD_BEAT_BITS-1:0] quad_beat;
+  logic [7:0]        quad_open;
+  logic [7:0]        quad_open_next;
 
   // refill service
   logic        serve_valid;
@@ -154,6 +176,7 @@ module voxel_refill
   // read data
   logic [2:0]  r_quad;
   logic [4:0]  r_index;
+  logic        r_quad_done;
   logic [4:0]  r_left;
   logic [2:0]  r_count;
   logic        r_final;
@@ -194,7 +217,7 @@ module voxel_refill
   always_comb begin
     page_beats = 8'd128 - {1'b0, fetch_addr[11:5]};
     burst_beats = fetch_beats[4:0];
-    if (kind_form && fetch_beats > 22'(POINT_BURST)) begin
+    if (kind_form && fetch_beats > 23'(POINT_BURST)) begin
       burst_beats = 5'(POINT_BURST);
     end
     if ({3'b0, burst_beats} > page_beats) begin
@@ -213,19 +236,19 @@ module voxel_refill
   always_comb begin
     fetch_load = 1'b0;
     load_block = '0;
-    load_beats = 22'(({1'b0, cfg_points} + 25'd3) >> 2);
+    load_beats = 23'(({1'b0, cfg_points} + 25'd3) >> 2);
     load_id = 6'(POINT_ID);
     if (pass_start) begin
       fetch_load = kind_form;
     end else if (walk_quad) begin
       fetch_load = 1'b1;
       load_block = walk_block;
-      load_beats = 22'(RUN_DEPTH);
+      load_beats = 23'(RUN_DEPTH);
       load_id = {1'b0, walk_leaf[4:2], 2'b00};
     end else if (serve_take) begin
       fetch_load = 1'b1;
       load_block = serve_block;
-      load_beats = {19'b0, serve_beats};
+      load_beats = {20'b0, serve_beats};
       load_id = {1'b0, serve_leaf};
     end
   end
@@ -236,7 +259,7 @@ module voxel_refill
       fetch_valid <= 1'b0;
     end else if (fetch_load || pass_start) begin
       fetch_valid <= fetch_load;
-    end else if (ar_push && fetch_beats == {17'b0, burst_beats}) begin
+    end else if (ar_push && fetch_beats == {18'b0, burst_beats}) begin
       fetch_valid <= 1'b0;
     end
   end
@@ -260,7 +283,7 @@ module voxel_refill
       fetch_addr <= cfg_src_addr + {13'b0, fetch_block, 7'b0};
     end else if (ar_push) begin
       fetch_addr <= fetch_addr + {30'b0, burst_beats, 5'b0};
-      fetch_beats <= fetch_beats - {17'b0, burst_beats};
+      fetch_beats <= fetch_beats - {18'b0, burst_beats};
     end
   end
 
@@ -275,8 +298,12 @@ module voxel_refill
     end
   end
 
+  // Alternate pass 1 groups of up to four quads between leaves 0 to 3 and 4
+  // to 7, so that two groups in flight read and fill different leaves.
+  assign banked = kind_quad && (cfg_fanin <= 6'd16);
+
   // size the run of the walked leaf
-  assign walk_in_group = {1'b0, walk_leaf} < cfg_fanin;
+  assign walk_in_group = {1'b0, walk_leaf ^ {walk_bank, 4'b0}} < cfg_fanin;
 
   // Let one subtraction give both the run length and the rest that follows.
   assign walk_over = {1'b0, walk_rest} - {1'b0, cfg_stride};
@@ -290,27 +317,48 @@ module voxel_refill
     end
   end
 
-  // Wait on lane 3 of each quad for a free read engine, so that a quad read
-  // always follows the run lengths of its four leaves.
+  // issue each quad read on lane 3 of its quad, once the read engine is free
   assign quad_due = kind_quad && walk_in_group && (walk_leaf[1:0] == 2'd3) && walk_more;
-  assign walk_step = walking && !failed && !(quad_due && fetch_valid);
+  assign walk_step = walking && !failed && !(quad_due && fetch_valid) && !walk_blocked;
   assign walk_quad = walk_step && quad_due;
 
-  // start a group
+  // In pass 1 this walk issues the quad reads of the next groups while the
+  // current one merges. Lane 0 of a quad waits until the quad's read of the
+  // group before has all its beats, so that its ID has one read open and the
+  // counts of its leaves are free to reload. The wait is registered from the
+  // next walk position, because the walk step enables the whole leaf table.
+  assign walk_to_quad = walk_step && (walk_leaf[1:0] == 2'd3);
+  assign walk_next_quad = walk_leaf[4:2] + 3'(walk_to_quad);
+  assign walk_next_bank = walk_bank ^ (banked && walk_step && walk_leaf == 5'd31);
+  assign walk_next_in_group = {1'b0, walk_next_quad ^ {walk_next_bank, 2'b00}, 2'b00} < cfg_fanin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      walk_blocked <= 1'b0;
+    end else begin
+      walk_blocked <= kind_quad && (walk_to_quad || (walk_leaf[1:0] == 2'd0 && !walk_step))
+                      && walk_next_in_group && quad_open_next[walk_next_quad];
+    end
+  end
+
+  // Start a group. Pass 1 reads at most two groups ahead of the run lengths
+  // sent, which bounds the entries that wait in a leaf ring for their run.
   assign fetched = !fetch_valid && (reads_open == '0) && lanes_empty && (leaf_fetching == '0) && !serve_valid;
   assign group_start = active && !failed && !kind_form && !walking && walk_more
-                       && (groups_open != 2'd2) && fetched;
+                       && (kind_quad ? $signed(groups_ahead) < 3'sd2 : (groups_open != 2'd2) && fetched);
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
       walking <= 1'b0;
       walk_leaf <= '0;
+      walk_bank <= 1'b0;
     end else if (group_start) begin
       walking <= 1'b1;
     end else if (walk_step) begin
       walk_leaf <= walk_leaf + 5'd1;
       if (walk_leaf == 5'd31) begin
         walking <= 1'b0;
+        walk_bank <= walk_next_bank;
       end
     end
   end
@@ -339,14 +387,59 @@ module voxel_refill
     end
   end
 
+  // Send the run lengths of pass 1 on a walk of their own. It keeps to two
+  // groups in the leaves, which queue two run lengths, while the reads run ahead.
+  assign send_in_group = {1'b0, send_leaf ^ {send_bank, 4'b0}} < cfg_fanin;
+  assign send_start = active && !failed && kind_quad && !send_walking && send_more && (groups_open != 2'd2);
+  assign send_step = send_walking && !failed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      send_walking <= 1'b0;
+      send_leaf <= '0;
+      send_bank <= 1'b0;
+    end else if (send_start) begin
+      send_walking <= 1'b1;
+    end else if (send_step) begin
+      send_leaf <= send_leaf + 5'd1;
+      if (send_leaf == 5'd31) begin
+        send_walking <= 1'b0;
+        send_bank <= banked && !send_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      send_rest <= cfg_points;
+      send_more <= 1'b1;
+    end else if (send_step && send_in_group && send_leaf[1:0] == 2'd3) begin
+      send_rest <= (send_rest >= 24'(QUAD_POINTS)) ? send_rest - 24'(QUAD_POINTS) : '0;
+      send_more <= send_rest > 24'(QUAD_POINTS);
+    end
+  end
+
   // count groups in the leaves
+  assign opened = kind_quad ? send_start : group_start;
+
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
       groups_open <= '0;
-    end else if (group_start && !root_mark_popped) begin
+    end else if (opened && !root_mark_popped) begin
       groups_open <= groups_open + 2'd1;
-    end else if (!group_start && root_mark_popped) begin
+    end else if (!opened && root_mark_popped) begin
       groups_open <= groups_open - 2'd1;
+    end
+  end
+
+  // count pass 1 groups read ahead of their run lengths
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      groups_ahead <= '0;
+    end else if (kind_quad && group_start && !send_start) begin
+      groups_ahead <= groups_ahead + 3'd1;
+    end else if (kind_quad && !group_start && send_start) begin
+      groups_ahead <= groups_ahead - 3'd1;
     end
   end
 
@@ -354,13 +447,18 @@ module voxel_refill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_run_valid <= '0;
+    end else if (kind_quad) begin
+      lane_run_valid <= send_step ? 4'b0001 << send_leaf[1:0] : 4'b0000;
     end else begin
       lane_run_valid <= walk_step ? 4'b0001 << walk_leaf[1:0] : 4'b0000;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_step) begin
+    if (kind_quad && send_step) begin
+      run_leaf <= send_leaf[4:2];
+      run_length <= send_in_group ? {19'b0, quad_run_length(send_rest, send_leaf[1:0])} : '0;
+    end else if (!kind_quad && walk_step) begin
       run_leaf <= walk_leaf[4:2];
       run_length <= walk_length;
     end
@@ -457,7 +555,7 @@ module voxel_refill
   // count entries still to deliver per leaf
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
-      if (walk_step && kind_quad && walk_leaf == 5'(i)) begin
+      if (walk_step && kind_quad && walk_in_group && walk_leaf == 5'(i)) begin
         leaf_deliver[i] <= walk_length[4:0];
       end else if (serve_take && serve_leaf == 5'(i)) begin
         leaf_deliver[i] <= serve_entries;
@@ -469,7 +567,8 @@ module voxel_refill
 
   // steer read data
   assign r_quad = r_id[4:2];
-  assign r_index = kind_quad ? {r_quad, quad_lane[r_quad]} : r_id[4:0];
+  assign r_index = kind_quad ? {r_quad, quad_beat[r_quad][1:0]} : r_id[4:0];
+  assign r_quad_done = quad_beat[r_quad] == QUAD_BEAT_BITS'(RUN_DEPTH - 1);
   assign r_left = leaf_deliver[r_index];
   assign r_count = (r_left > 5'd4) ? 3'd4 : r_left[2:0];
   assign r_final = r_left <= 5'd4;
@@ -479,7 +578,10 @@ module voxel_refill
   // data pins, and the pops that enable several hundred flops come from the
   // registered lane, count and queue fill alone.
   assign steer_pop = steer_valid && (kind_form ? lane_stall == '0 : lane_room[steer_index[1:0]]);
-  assign r_ready = failed || !steer_valid || steer_pop;
+
+  // Take an error beat at once, whatever the steer register holds. It carries
+  // no entry, and waiting behind a stalled lane would delay the drain.
+  assign r_ready = failed || r_error || !steer_valid || steer_pop;
   assign r_pop = r_valid && r_ready;
   assign r_take = r_pop && !failed && !r_error;
 
@@ -505,9 +607,29 @@ module voxel_refill
   // count beats of each quad read
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
-      quad_lane <= '0;
+      quad_beat <= '0;
     end else if (r_pop && kind_quad) begin
-      quad_lane[r_quad] <= quad_lane[r_quad] + 2'd1;
+      quad_beat[r_quad] <= r_quad_done ? '0 : quad_beat[r_quad] + QUAD_BEAT_BITS'(1);
+    end
+  end
+
+  // mark quad reads with beats to come
+  always_comb begin
+    for (int quad = 0; quad < 8; quad++) begin
+      quad_open_next[quad] = quad_open[quad];
+      if (walk_quad && walk_leaf[4:2] == 3'(quad)) begin
+        quad_open_next[quad] = 1'b1;
+      end else if (r_pop && kind_quad && r_quad == 3'(quad) && r_quad_done) begin
+        quad_open_next[quad] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      quad_open <= '0;
+    end else begin
+      quad_open <= quad_open_next;
     end
   end
 
@@ -666,7 +788,8 @@ module voxel_refill
     end else if (kind_form) begin
       finish = !fetch_valid && (reads_open == '0) && lanes_empty && write_idle;
     end else begin
-      finish = !walking && !walk_more && (groups_open == '0) && fetched && write_idle;
+      finish = !walking && !walk_more && !send_walking && !(kind_quad && send_more) && (groups_open == '0)
+               && fetched && write_idle;
     end
   end
 

@@ -493,6 +493,11 @@ module gemlik_tb_traffic
       fail($sformatf("%s pass 1: read at %h of %0d beats leaves quad %0d", frame_name, addr, beats, quad));
     end
     expected_id = 4 * int'(quad % (longint'(fanin) / 4));
+
+    // odd groups of a fan-in of 16 or less take quads 4 to 7
+    if (fanin <= 16) begin
+      expected_id += 16 * int'((quad / (longint'(fanin) / 4)) % 2);
+    end
     if (int'(id) != expected_id) begin
       fail($sformatf("%s pass 1: quad %0d read with ID %0d, expected %0d", frame_name, quad, id, expected_id));
     end
