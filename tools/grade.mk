@@ -1,4 +1,4 @@
-# Speed grade 8533: equivalence with revision C and of the grade's netlists
+# Speed grade 8533: equivalence with revision B and of the grade's netlists
 
 include tools/tools.mk
 
@@ -6,23 +6,23 @@ PYTHON ?= python3
 YOSYS ?= yosys
 
 GRADE_EQUIV_ROOT ?= $(BUILD)
-GRADE_REVC_SRC := $(BUILD)/revc/src
+GRADE_REF_SRC := $(BUILD)/revb/src
 GRADE_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv
 GRADE_FAULT_PATCH := tests/faults/grade_divider_borrow.patch
 
 grade_json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # Levels
-# Revision C's lane is revision A's RTL with the patched package, which the
-# patched tree holds beside the unchanged files.
+# Revision B's patched tree holds revision A's RTL with revision B's patches, so
+# its lane and voxel sources are revision A's file lists under that tree.
 grade_dir_lane := lane_8533
 grade_dir_voxel := voxel_8533
 grade_dir_vms := top_8533
 grade_boxes_vms := gemlik_lane gemlik_voxel
 grade_macros := fakeregfile_128x64
-grade_revc_files_lane = $(addprefix $(GRADE_REVC_SRC)/,$(call grade_json_files,designs/gemlik_lane.json))
-grade_revc_files_voxel = $(call grade_json_files,designs/gemlik_voxel_revc.json)
-grade_revc_files_vms = $(call grade_json_files,designs/gemlik_vms_revc.json)
+grade_ref_files_lane = $(addprefix $(GRADE_REF_SRC)/,$(call grade_json_files,designs/gemlik_lane.json))
+grade_ref_files_voxel = $(addprefix $(GRADE_REF_SRC)/,$(call grade_json_files,designs/gemlik_voxel.json))
+grade_ref_files_vms = $(call grade_json_files,designs/gemlik_vms_revb.json)
 
 # Job of a netlist against a reference
 # As in tools.mk, the checker runs in the physical folder with its inputs one
@@ -47,10 +47,10 @@ define grade_equiv_job
 	@if [ -n "$(6)" ]; then echo "control_rule: off"; echo "reset: {$(call level_resets,$(5))}"; echo "reset_cycles: 8"; fi >> $(7)/job.yaml
 endef
 
-# Synthesis of the grade's RTL for the comparison with revision C
+# Synthesis of the grade's RTL for the comparison with revision B
 # $(1) level, $(2) design description, $(3) job folder
 define grade_synth
-	@test -f $(GRADE_REVC_SRC)/applied || { echo "equiv: revision C's sources are missing, run make revc-src"; exit 1; }
+	@test -f $(GRADE_REF_SRC)/applied || { echo "equiv: revision B's sources are missing, run make revb-src"; exit 1; }
 	@echo "equiv: synthesis of $(2) into $(3)/synth"
 	rm -rf $(3)
 	mkdir -p $(3)/synth
@@ -85,25 +85,25 @@ define grade_registers
 	$(call grade_yosys_run,$(1),$(2),$(3),$(4),$(5)) || { grep -E 'ERROR|unproven' $(4)/registers.log | tail -20; exit 1; }
 	@sort -o $(4)/gold_registers.txt $(4)/gold_registers.txt && sort -o $(4)/gate_registers.txt $(4)/gate_registers.txt
 	@gold=$$(wc -l < $(4)/gold_registers.txt); \
-	test $$gold -gt 0 || { echo "equiv: no register read from revision C's $(1)"; exit 1; }; \
+	test $$gold -gt 0 || { echo "equiv: no register read from revision B's $(1)"; exit 1; }; \
 	if ! cmp -s $(4)/gold_registers.txt $(4)/gate_registers.txt; then \
 	  echo "equiv: the register sets differ"; diff $(4)/gold_registers.txt $(4)/gate_registers.txt | head -20; exit 1; fi; \
 	echo "equiv: $$gold register words pair by name, $$(grep -o '[0-9]* are proven' $(4)/registers.log | tail -1)"
 endef
 
-# The grade's RTL against revision C's, per level
+# The grade's RTL against revision B's, per level
 # The grade's side is synthesized by the flow's script, which keeps registers
-# by name and polarity, and the netlist is proved against revision C's
+# by name and polarity, and the netlist is proved against revision B's
 # reference from reset. The register pairs are then proved on both sources.
 define grade_rtl
 $(GRADE_EQUIV_ROOT)/$(grade_dir_$(1))/equiv_rtl/passed: designs/gemlik_$(1)_8533.json \
 	$(call grade_json_files,designs/gemlik_$(1)_8533.json) constraints/gemlik_$(1)_8533_func.sdc \
 	$(SYNTH_SCRIPT) $(GRADE_MODELS) tools/eqcheck.yaml.in tools/equiv_netlist.py tools/grade.mk
 	$$(call grade_synth,$(1),designs/gemlik_$(1)_8533.json,$$(@D))
-	@echo "equiv: gemlik_$(1) of the grade against revision C's RTL"
-	$$(call grade_equiv_job,gemlik_$(1),$$(@D)/synth/synth.v,$$(@D)/synth/hints,$$(grade_revc_files_$(1)),gemlik_$(1)_8533,$(grade_boxes_$(1)),$$(@D)/job)
+	@echo "equiv: gemlik_$(1) of the grade against revision B's RTL"
+	$$(call grade_equiv_job,gemlik_$(1),$$(@D)/synth/synth.v,$$(@D)/synth/hints,$$(grade_ref_files_$(1)),gemlik_$(1)_8533,$(grade_boxes_$(1)),$$(@D)/job)
 	cd -P $$(@D)/job && $(EQUIV) --config job.yaml
-	$$(call grade_registers,gemlik_$(1),$$(grade_revc_files_$(1)),$$(call grade_json_files,designs/gemlik_$(1)_8533.json),$$(@D),$(grade_macros) $(grade_boxes_$(1)))
+	$$(call grade_registers,gemlik_$(1),$$(grade_ref_files_$(1)),$$(call grade_json_files,designs/gemlik_$(1)_8533.json),$$(@D),$(grade_macros) $(grade_boxes_$(1)))
 	touch $$@
 
 .PHONY: equiv-8533-rtl-$(1)
@@ -135,7 +135,7 @@ $(foreach level,lane voxel,$(foreach stage,synth place final,$(eval $(call grade
 .PHONY: equiv-8533
 equiv-8533: equiv-lane_8533 equiv-voxel_8533
 
-# The divider alone against revision C's
+# The divider alone against revision B's
 # The voxel partition's job proves the grade's divider inside the partition,
 # where a fault ended with no answer (exit 2) after 15 minutes, since a trace
 # must run the whole pipeline. Alone the divider's inputs reach each stage at
@@ -143,8 +143,8 @@ equiv-8533: equiv-lane_8533 equiv-voxel_8533
 # synthesized with the flow's register rules, without clock gates.
 # $(1) divider source, $(2) job folder
 define grade_divider_job
-	@test -f $(GRADE_REVC_SRC)/applied || { echo "equiv: revision C's sources are missing, run make revc-src"; exit 1; }
-	@echo "equiv: voxel_divider from $(1) against revision C's, in $(2)"
+	@test -f $(GRADE_REF_SRC)/applied || { echo "equiv: revision B's sources are missing, run make revb-src"; exit 1; }
+	@echo "equiv: voxel_divider from $(1) against revision B's, in $(2)"
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	$(SYNTH) -e "set_thread_count $(TOOL_THREADS)" "foreach lib {$(LIBERTY_SS)} { read_liberty \$$lib }" \
@@ -153,7 +153,7 @@ define grade_divider_job
 	  "synthesize -stages $(2)/stages" "write_hints $(2)/in/hints" "write_netlist -flat -paths $(2)/in/netlist.v" \
 	  > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	$(SYNTH) ref --top voxel_divider $(addprefix --lib ,$(LIBERTY_SS)) --findings $(2)/in/findings.txt \
-	  -o $(2)/in/reference.v $(GRADE_REVC_SRC)/rtl/gemlik_pkg.sv $(GRADE_REVC_SRC)/rtl/voxel_divider.sv
+	  -o $(2)/in/reference.v $(GRADE_REF_SRC)/rtl/gemlik_pkg.sv $(GRADE_REF_SRC)/rtl/voxel_divider.sv
 	@golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/findings.txt; then golden_x=dont_care; fi; \
 	echo "equiv: golden_x $$golden_x"; \
@@ -173,7 +173,7 @@ equiv-8533-rtl: equiv-8533-rtl-lane equiv-8533-rtl-voxel equiv-8533-rtl-vms equi
 
 # Checks on a bad divider
 # The fault patch drops one borrow of every quotient step. The divider alone
-# must come out not equivalent to revision C's (exit 1), and the voxel
+# must come out not equivalent to revision B's (exit 1), and the voxel
 # partition's register pairs must stay unproved.
 GRADE_FAULT_DIR := $(GRADE_EQUIV_ROOT)/voxel_8533/fault
 GRADE_FAULT_DIVIDER := $(GRADE_FAULT_DIR)/src/rtl_8533/voxel_divider.sv
@@ -195,7 +195,7 @@ $(GRADE_FAULT_DIR)/failed: $(GRADE_FAULT_DIVIDER) $(GRADE_MODELS) tools/eqcheck.
 	@echo "equiv: register pairs of the voxel partition with the bad divider"
 	rm -rf $(GRADE_FAULT_DIR)/registers
 	mkdir -p $(GRADE_FAULT_DIR)/registers
-	@if $(call grade_yosys_run,gemlik_voxel,$(grade_revc_files_voxel),$(GRADE_FAULT_FILES),$(GRADE_FAULT_DIR)/registers,$(grade_macros)); then \
+	@if $(call grade_yosys_run,gemlik_voxel,$(grade_ref_files_voxel),$(GRADE_FAULT_FILES),$(GRADE_FAULT_DIR)/registers,$(grade_macros)); then \
 	  echo "equiv: the bad divider's register pairs were proved"; exit 1; fi; \
 	log=$(GRADE_FAULT_DIR)/registers/registers.log; \
 	grep -q "ERROR: Found [0-9]* unproven .equiv cells in 'equiv_status -assert'" $$log || \

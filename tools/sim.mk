@@ -31,9 +31,9 @@ SIM_XSTATE_SECONDS := 60
 # Elaborate once, then run every plusargs entry. A run passes when it exits 0
 # and its last line is BENCH PASS. SIM_BENCH_MISSES lists the runs known to fail
 # on these sources, as BENCH_MISSES does for make bench: each is reported as a
-# miss and not counted, and a listed run that passes fails the target. The
-# description's sources are revision A, whose pass_end run fails on erratum E1.
-SIM_BENCH_MISSES ?= pass_end
+# miss and not counted, and a listed run that passes fails the target. Every
+# run passes on the description's sources.
+SIM_BENCH_MISSES ?=
 bench-sim: $(SIM_DESIGN) $(SIM_RTL) $(SIM_BENCH_FILES) $(SIM_MODELS)
 	@test -n "$(SIM_RTL)" && test -n "$(SIM_BENCH_FILES)" && test -n "$(SIM_BENCH_TOP)" \
 	  && test -n "$(SIM_BENCH_SECONDS)" && test -n "$(SIM_TIMESCALE)" || \
