@@ -4,12 +4,11 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
 # Function checks on the RTL
-# The top's bench runs with its mutants and coverage on revision C, the revision
-# whose runs all pass (revisions A and B fail the pass_end run, erratum E1), and so
-# does the lane's own bench; the voxel partition is tested where it stands.
+# The top's bench runs with its mutants and coverage on revision A, as does the
+# lane's own bench; the voxel partition is tested where it stands.
 .PHONY: ci-function ci-design ci-early ci-flow ci-equiv test
-ci-function: revc-src
-	$(SIGNOFF) run signoff/gemlik_vms_revc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+ci-function:
+	$(SIGNOFF) run signoff/gemlik_vms.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/function
 	$(SIGNOFF) run signoff/gemlik_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/function_lane
@@ -23,7 +22,7 @@ ci-flow: place-lane
 # Equivalence of the placed lane netlist with the RTL
 ci-equiv: equiv-lane-place
 
-# Constraints and taps of every level before routing, of release 1.1 and the 8533 grade
+# Constraints and taps of every level before routing, of revision A and the 8533 grade
 ci-early: place-lane synth-voxel synth-top place-lane_8533 synth-voxel_8533 synth-top_8533
 	$(SIGNOFF) run signoff/gemlik_lane.toml --early build/lane/place.def --out $(CI_OUT)/early_lane
 	$(SIGNOFF) run signoff/gemlik_voxel.toml --early build/voxel/synth.v --out $(CI_OUT)/early_voxel

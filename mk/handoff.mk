@@ -8,7 +8,7 @@ BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 HANDOFF_TABLE := flow/handoff/revisions.txt
-HANDOFF_REVISIONS ?= reva revb revc
+HANDOFF_REVISIONS ?= reva revb
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_FAULT = $(HANDOFF_WORK)/faults
@@ -81,11 +81,11 @@ handoff-8533:
 
 # Bad inputs of the grade's hand-off, after a clean one
 # The first three are checked in folders that link to the grade's routed levels,
-# with one file of a level replaced. The voxel gets revision C's SS Liberty view,
+# with one file of a level replaced. The voxel gets revision A's SS Liberty view,
 # which the grade's top was not laid out on. The voxel's FF Liberty view is dated
 # before its routed database, as if the voxel had been routed again without new
 # views. The lane loses its TT Liberty view. The last two copy the hand-off folder:
-# one gives the top's functional SDC revision C's clk_core period, and one loses
+# one gives the top's functional SDC revision A's clk_core period, and one loses
 # the top's FF Liberty view. Each must stop the manifest.
 handoff_8533_links = mkdir -p $(HANDOFF_8533_FAULT)/$(1)/$(BUILD)/$(2)/views && \
 	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(HANDOFF_8533_FAULT)/$(1)/ && \
@@ -101,7 +101,7 @@ handoff-8533-fault: handoff-8533
 	rm -rf $(HANDOFF_8533_FAULT)
 	@echo "faults: the grade's top with a voxel SS Liberty view that it was not laid out on"
 	$(call handoff_8533_links,swapped,voxel_8533,gemlik_voxel_ss.lib)
-	cp $(BUILD)/revc/voxel/views/gemlik_voxel_ss.lib $(HANDOFF_8533_FAULT)/swapped/$(BUILD)/voxel_8533/views/
+	cp $(BUILD)/voxel/views/gemlik_voxel_ss.lib $(HANDOFF_8533_FAULT)/swapped/$(BUILD)/voxel_8533/views/
 	$(call handoff_8533_check,swapped)
 	grep 'handoff: 8533/top: $(BUILD)/voxel_8533/views/gemlik_voxel_ss.lib has changed since $(BUILD)/top_8533/floorplan.stamp' \
 	  $(HANDOFF_8533_FAULT)/swapped.log
@@ -117,7 +117,7 @@ handoff-8533-fault: handoff-8533
 	$(call handoff_8533_links,missing,lane_8533,gemlik_lane_tt.lib)
 	$(call handoff_8533_check,missing)
 	grep 'handoff: 8533/lane: $(BUILD)/lane_8533/views/gemlik_lane_tt.lib is missing' $(HANDOFF_8533_FAULT)/missing.log
-	@echo "faults: hand-off folder whose top functional SDC has revision C's clk_core period"
+	@echo "faults: hand-off folder whose top functional SDC has revision A's clk_core period"
 	mkdir -p $(HANDOFF_8533_FAULT)/slow $(HANDOFF_8533_FAULT)/lost
 	cp -al $(addprefix $(HANDOFF_8533_DIR)/,lane voxel top) $(HANDOFF_8533_FAULT)/slow/
 	rm $(HANDOFF_8533_FAULT)/slow/top/gemlik_vms_func.sdc

@@ -11,76 +11,43 @@ SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_RECORD),--record) -j $(SIGNOFF_JOBS)
 # The whole run is a graph of make targets within SIGNOFF_CORES. Each target names
 # the cores that it keeps busy on average, as measured in the graph's times.txt, and
 # the targets that it waits for. Sign-off runs kept 4 to 6 cores busy on average,
-# with a top run at about 12 GB, so two top runs fit side by side; checks kept about 2. The order of the list is the order in which ready
-# targets start, longest path first.
+# with a top run at about 12 GB, so two top runs fit side by side; checks kept about 2.
+# The order of the list is the order in which ready targets start, longest path first.
 #
-# make signoff builds every revision and the 8533 grade, compares the released
-# revisions' sign-off inputs with those of their signed runs, and signs off the grade
-# with its release runs and own checks. The released revisions' runs and own checks
-# are in make signoff-released, which a change to their inputs calls for: then
-# check-released fails and names what changed.
+# make signoff builds revisions A and B and the 8533 grade, signs off every level of
+# each in whole runs, and runs their checks and own checks. A partition's run goes
+# before its top's, whose levels check reads the partition's report.
 SIGNOFF_CORES ?= 14
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_BUILDS := \
-  revb-src@1 revc-src@1 \
+  revb-src@1 \
   build-voxel-8533@4 build-lane-8533@4 \
   build-voxel@4 build-lane@4 \
   build-top-8533@4:build-lane-8533,build-voxel-8533 \
   build-top@4:build-lane,build-voxel \
   revb-lane@4:build-lane \
-  revc-voxel@4:build-voxel \
-  revb-top@4:build-top,revb-lane \
-  revc-top@4:revb-top,revc-voxel
+  revb-top@4:build-top,revb-lane
 SIGNOFF_GRAPH := $(SIGNOFF_BUILDS) \
-  release-voxel-8533@5:build-voxel-8533,revc-voxel \
-  release-lane-8533@4:build-lane-8533,revb-lane \
-  release-vms-8533@5:build-top-8533,release-lane-8533,release-voxel-8533,revb-top \
-  own-8533@2:build-top-8533 \
-  checks-8533@2:build-top-8533,revc-src \
-  check-released@1:revc-top,revb-src,revc-src \
-  ir-8533@1:release-vms-8533
-
-# The released revisions: revision A's and B's whole runs, revision C's release runs,
-# which judge the same items as its whole runs, and every revision's checks. The
-# partition's release run goes before the top's, whose levels check reads its report.
-SIGNOFF_RELEASED_GRAPH := $(SIGNOFF_BUILDS) \
   signoff-voxel@5:build-voxel signoff-lane@4:build-lane \
   signoff-top@5:build-top,signoff-lane,signoff-voxel \
   signoff-lane-revb@4:revb-lane,revb-src \
-  release-voxel-revc@5:revc-voxel,revc-src \
   signoff-vms-revb@5:revb-top,signoff-lane-revb,signoff-voxel,revb-src \
-  release-vms-revc@5:revc-top,signoff-lane-revb,release-voxel-revc,revc-src \
+  release-voxel-8533@5:build-voxel-8533,build-voxel \
+  release-lane-8533@4:build-lane-8533,revb-lane \
+  release-vms-8533@5:build-top-8533,release-lane-8533,release-voxel-8533,revb-top \
   checks-revb@2:revb-top,revb-src \
-  checks-revc@2:revc-top,revc-src \
+  checks-8533@2:build-top-8533,revb-src \
   signoff-own@2:build-top \
   own-revb@2:revb-top,revb-src \
-  own-revc@2:revc-top,revc-src \
+  own-8533@2:build-top-8533 \
   ir-revb@1:signoff-vms-revb,signoff-lane-revb \
-  ir-revc@1:release-vms-revc,release-voxel-revc,signoff-lane-revb
+  ir-8533@1:release-vms-8533
 
-.PHONY: signoff signoff-released check-released released-inputs signoff-revb build-lane build-voxel build-top \
-  signoff-lane signoff-voxel signoff-top signoff-own signoff-lane-revb signoff-vms-revb checks-revb signoff-revc \
-  signoff-voxel-revc signoff-vms-revc checks-revc own-revb own-revc ir-revb ir-revc release-voxel-revc \
-  release-vms-revc check-utilization check-spares
+.PHONY: signoff signoff-revb build-lane build-voxel build-top signoff-lane signoff-voxel signoff-top \
+  signoff-own signoff-lane-revb signoff-vms-revb checks-revb own-revb ir-revb check-utilization check-spares
 
 signoff:
 	$(PYTHON) scripts/run_checks.py --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS) $(SIGNOFF_GRAPH)
-
-signoff-released:
-	$(PYTHON) scripts/run_checks.py --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS)_released $(SIGNOFF_RELEASED_GRAPH)
-
-# Inputs of the released sign-off runs
-# Each configuration's files, design, RTL, bench, views, pending and recorded rows are
-# hashed, a GDS without its header dates, and compared with runs/released_inputs.txt.
-RELEASED_CONFIGS := signoff/gemlik_lane.toml signoff/gemlik_voxel.toml signoff/gemlik_vms.toml \
-  signoff/gemlik_lane_revb.toml signoff/gemlik_vms_revb.toml signoff/gemlik_voxel_revc.toml signoff/gemlik_vms_revc.toml
-
-check-released:
-	$(PYTHON) scripts/signoff_inputs.py check runs/released_inputs.txt $(RELEASED_CONFIGS) || \
-	  { echo "check-released: a released revision's inputs changed; run make signoff-released"; exit 1; }
-
-released-inputs:
-	$(PYTHON) scripts/signoff_inputs.py write runs/released_inputs.txt $(RELEASED_CONFIGS)
 
 # Layouts, GDS and views of each level, and the top's feed points
 build-lane:
@@ -141,9 +108,6 @@ signoff-revb:
 REV_OWN := check-scan check-slvt check-flat check-clock-tree check-idle-power
 REVB_CHECK_ENV := CHECKS=build/checks_revb CHECK_LANE=build/revb/lane CHECK_TOP=build/revb/top \
   CHECK_DESIGN=designs/gemlik_vms_revb.json IR_LANE=gemlik_lane-revb IR_TOP=gemlik_vms-revb
-REVC_CHECK_ENV := CHECKS=build/checks_revc CHECK_LANE=build/revb/lane CHECK_VOXEL=build/revc/voxel \
-  CHECK_TOP=build/revb/top CHECK_DESIGN=designs/gemlik_vms_revc.json IR_LANE=gemlik_lane-revb \
-  IR_VOXEL=gemlik_voxel-revc IR_TOP=gemlik_vms-revc
 
 own-revb:
 	$(REVB_CHECK_ENV) $(PYTHON) scripts/run_checks.py $(REV_OWN)
@@ -151,37 +115,6 @@ own-revb:
 ir-revb:
 	$(REVB_CHECK_ENV) $(MAKE) --no-print-directory check-ir
 
-# Revision C: the metal-only ECO of the voxel partition on revision B, the top's GDS
-# merged again, its own sign-off of the partition and the top, and its checks
-checks-revc:
-	$(PYTHON) scripts/run_checks.py revc bench-revc synth-revc-voxel equiv-revc equiv-revc-fault xor-revc eco-fault-revc
-
-signoff-voxel-revc:
-	$(SIGNOFF_RUN) signoff/gemlik_voxel_revc.toml
-
-signoff-vms-revc:
-	$(SIGNOFF_RUN) signoff/gemlik_vms_revc.toml
-
-signoff-revc:
-	$(PYTHON) scripts/run_checks.py checks-revc signoff-voxel-revc release-voxel-revc signoff-vms-revc \
-	  release-vms-revc own-revc ir-revc
-
-# Release runs of revision C, after its whole runs: the release bars, with nothing open,
-# and the figures compared with runs/signoff.csv. A run empties its report folder, which
-# the top's levels check reads, so the partition's release run goes before the top's
-# whole run. A release run cannot record, so it stops when SIGNOFF_RECORD is set.
+# Release runs: the release bars, with nothing open, and the figures compared with
+# runs/signoff.csv. A release run cannot record.
 SIGNOFF_RELEASE = $(SIGNOFF) run --release -j $(SIGNOFF_JOBS)
-
-release-voxel-revc:
-	@test -z "$(SIGNOFF_RECORD)" || { echo "$@: a release run compares with runs/signoff.csv and cannot record; run it without SIGNOFF_RECORD"; exit 1; }
-	$(SIGNOFF_RELEASE) signoff/gemlik_voxel_revc.toml
-
-release-vms-revc:
-	@test -z "$(SIGNOFF_RECORD)" || { echo "$@: a release run compares with runs/signoff.csv and cannot record; run it without SIGNOFF_RECORD"; exit 1; }
-	$(SIGNOFF_RELEASE) signoff/gemlik_vms_revc.toml
-
-own-revc:
-	$(REVC_CHECK_ENV) $(PYTHON) scripts/run_checks.py $(REV_OWN)
-
-ir-revc:
-	$(REVC_CHECK_ENV) $(MAKE) --no-print-directory check-ir

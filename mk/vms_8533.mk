@@ -115,7 +115,7 @@ GRADE_OWN := check-xstate check-scan check-slvt check-flat check-clock-tree chec
 .PHONY: release-lane-8533 release-voxel-8533 release-vms-8533 record-8533 own-8533 ir-8533 checks-8533
 .PHONY: check-utilization-8533 check-spares-8533
 
-# Checks of the grade: its RTL against revision C's, its netlists against its RTL, each
+# Checks of the grade: its RTL against revision B's, its netlists against its RTL, each
 # with a bad input, its rates at 107 cycles of memory latency, and its hand-off
 GRADE_CHECKS := equiv-8533-rtl equiv-8533 equiv-lane_8533-place equiv-lane_8533-final equiv-voxel_8533-place \
   equiv-voxel_8533-final equiv-8533-rtl-fault divider-8533-mutants latency-8533 latency-fault handoff-8533

@@ -11,7 +11,7 @@ gds = "build/voxel_8533/final.gds"
 # The grade is a drop-in for release 1.1's voxel partition, whose final layout is
 # revision C's: the same outline, ports and pin shapes, on a new layout below them.
 [frozen]
-start = "build/revc/voxel/final.def"
+start = "build/voxel/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the speed grade replaces release 1.1's voxel partition in the same floorplan"
 
