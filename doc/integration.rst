@@ -23,8 +23,8 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of every revision into
-``build/handoff/<revision>/<level>/``, where the revision is ``reva``, ``revb``
-or ``revc`` and the level is ``top``, ``lane`` or ``voxel``. The top's views are
+``build/handoff/<revision>/<level>/``, where the revision is ``reva`` or
+``revb`` and the level is ``top``, ``lane`` or ``voxel``. The top's views are
 those you integrate. The partitions' views come with them for flat timing and
 for checks inside the partitions. Every level has the same set of files:
 
@@ -99,8 +99,7 @@ read them without it.
 source, the inputs of each level with their SHA-256, and the git commit of the
 tree that ``make handoff`` ran in, with whether it held uncommitted changes.
 Revision B leaves the voxel partition unchanged, so ``revb/voxel`` holds
-revision A's views, and revision C leaves the lane as revision B changed it, so
-``revc/lane`` holds revision B's; the manifest marks both.
+revision A's views; the manifest marks it.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
@@ -112,8 +111,7 @@ them first:
 
    make gds views-lane views-voxel   # revision A
    make revb                         # revision B
-   make revc                         # revision C
-   make handoff                      # all three, into build/handoff
+   make handoff                      # both, into build/handoff
 
 The routed folder of each level, the partition views that each top is timed
 with and the levels that a revision takes unchanged from another are listed in
@@ -336,37 +334,29 @@ that the specification names:
 Revision B's ports, pins, outline, supply and port budgets are those of
 revision A.
 
-Revision C and erratum E1
--------------------------
+Earlier releases
+----------------
 
-Revisions A and B carry erratum E1: the last pass ends once its last voxel has
-been accepted, without waiting for the reads that trail it. An SLVERR or DECERR
-on such a beat is dropped, and the frame ends with DONE where the interface's
-Frame section asks for ERROR with CODE 2 or 3. Only a frame whose last pass is
-its quad pass, at most 256 points, with a partly filled last quad, has such
-beats; the voxel stream of that frame is complete and correct, and BUSY falls
-only once every read has answered. Revisions A and B are not signed off against
-that clause: their sign-off runs are OPEN with the bench's ``pass_end`` run and
-the checks that need it listed in ``signoff/pending``. Where they are
-integrated, treat DONE after a frame of at most 256 points as unconfirmed if
-the interconnect can answer a read with SLVERR or DECERR.
-
-Revision C fixes it as a metal-only change of the voxel partition on top of
-revision B, with three spare gates, and keeps revision B's lane and top. Its
-voxel partition has new views; its top has revision B's netlist, SPEF and
-layout, with a GDS merged with the new partition, and Liberty views timed with
-it. Its ports, pins, outline, supply and port budgets are those of revision A.
+In releases 1.0 and 1.1, revisions A and B ended the last pass on the last
+voxel without waiting for the reads behind it (erratum E1). Release 1.1's
+revision C, a metal-only change of the voxel partition, and the grade's
+release 1.2 mended that. The memory ports of all three releases also passed
+requests and strobed write beats on for a time after an error response, their
+first merge pass missed the merge rate at fan-ins of 16 or less, and they
+cannot take frames of 2^24 - 3 points or more. The views of this tree replace
+them at every level, with the same outlines, pins, supply straps and feed
+points.
 
 Speed grade 8533
 ----------------
 
 Speed grade 8533 runs ``clk_core`` at 0.9375 ns (1.0667 GHz) at the slow
-corner. Its function is revision C's, and its outline, port names, pin
-positions, supply straps and feed points are those of release 1.1 (revision
-C), so nothing in your floorplan, power grid or pin assignment changes when
-you take the grade instead of release 1.1. The design and instance names are
+corner. Its function is revision B's, and its outline, port names, pin
+positions, supply straps and feed points are those of revision B, so nothing
+in your floorplan, power grid or pin assignment changes when you take the
+grade instead of revision B. The design and instance names are
 also unchanged. The base layers are laid out anew, so every view of the grade,
-the GDS included, replaces the one of release 1.1.
+the GDS included, replaces the one of revision B.
 
 You change these items:
 
@@ -374,10 +364,10 @@ You change these items:
    :header-rows: 1
 
    * - Item
-     - Release 1.1
+     - Revision B
      - Speed grade 8533
    * - Views
-     - ``build/handoff/revc/<level>/``
+     - ``build/handoff/revb/<level>/``
      - ``build/handoff_8533/<level>/``
    * - ``clk_core`` period in functional mode
      - 1.0 ns

@@ -269,11 +269,13 @@ response (HREADYOUT low with HRESP high, then both high).
 
 A write of 1 to START while STATUS.BUSY is 0 and the point count is not zero
 starts a frame. STATUS.BUSY is set in the same cycle and DONE, ERROR and CODE
-are cleared. From the START write until the core domain has copied the
-configuration, or the handshake is abandoned, a write to any register from
-0x014 to 0x038 is held with HREADYOUT low. It completes once the copy is
-taken, so the frame always uses the values present at START. Reads and writes
-to other registers are not held.
+are cleared. From the START write until the core domain's acknowledge of its
+copy of the configuration returns, or the handshake is abandoned, a write to
+any register from 0x014 to 0x038 is held with HREADYOUT low, so the frame
+always uses the values present at START. A write whose address phase comes
+with the START write's data phase is held for at most seven ``hclk`` cycles,
+also for a START just after a core reset, whose sequencer first wakes for
+eight ``clk_core`` cycles. Reads and writes to other registers are not held.
 
 A START write while BUSY is 1 is ignored and the running frame is not
 affected. A START write with a point count of zero clears DONE and sets ERROR
@@ -312,19 +314,26 @@ first, and the failed bit of ``IRQ_PENDING``. Where an R beat and a B
 response with errors are taken in the same cycle, the R beat's code counts. A
 new START may follow at once.
 
+The memory port stops within two cycles. Counting the cycle in which the port
+takes the failing response as cycle 0, no AR or AW is first presented in cycle
+2 or later, and every W beat first presented in cycle 2 or later carries WSTRB
+zero, until the next frame starts. A request presented earlier holds until it
+is taken, and every AW that is presented gets its whole burst. A W beat is
+presented only once the AW of its burst has been presented.
+
 The last pass can still have reads open after its last voxel, since a quad read
-fetches whole quads and the beats of a partly filled quad carry no entry.
-Revision C ends the last pass only once every read of it has answered: an error
-in a beat that arrives after the last voxel was accepted ends the frame with
-ERROR and its CODE as above, and the stream, which has already ended on its
-last voxel, is not closed a second time. Revisions A and B end the last pass
-two cycles after the voxel partition hands its last voxel to the top's stream
-slice. An error in an R beat taken from that cycle on is dropped, and the frame
-ends with DONE (erratum E1). With the stream free, that is an error taken from
-one cycle before ``vox_tready`` takes the last voxel on; with the stream
-holding the last voxel back, errors taken while it waits are dropped as well.
-The beat is still taken,
-and BUSY falls only once every read has answered.
+fetches whole quads and the beats of a partly filled quad carry no entry. The
+last pass ends only once every read of it has answered, so an error in such a
+beat also ends the frame with ERROR and its CODE. Once the last voxel has
+formed, the stream is not closed again, because that voxel cannot be withdrawn
+and a second ``vox_tlast`` would start a false frame. With the stream free, an
+R error taken at the port from 20 cycles before ``vox_tvalid`` rises with the
+last voxel on counts as coming after it, and one taken earlier closes the
+stream with the voxel of count zero in place of the last voxel. A stream that
+holds earlier voxels back lets the last voxel form before ``vox_tvalid`` can
+rise, so the window can then begin earlier. Holding only the last voxel does
+not move it. A last pass that merges refills has no entry-free beat, so an R
+error in it always comes before its last voxel.
 
 Resets
 ~~~~~~
@@ -364,7 +373,7 @@ Requests that meet
    * - START while BUSY
      - ignored, the frame runs on
    * - Configuration write during the START handshake
-     - held until the copy is taken; applies to the next frame
+     - held until the copy is acknowledged; applies to the next frame
    * - Configuration write during a frame
      - taken at once; applies to the next frame
    * - IRQ_PENDING clear in the cycle that sets the same bit

@@ -529,15 +529,37 @@ Throughput
 ----------
 
 Pass 0 takes one beat a cycle, later passes one entry a cycle, and the last
-pass emits at most one voxel a cycle. The workload run of the testbench prints
-``FIGURE pass0_beats_per_kcycle``, ``FIGURE merge_entries_per_kcycle`` and
-``FIGURE voxels_per_kcycle``, counted from the first to the last beat or entry
-of the passes concerned. The specification's goal is 950 for the first two.
+pass emits at most one voxel a cycle. The specification's goal is 950 beats
+per 1,000 cycles for pass 0 and 950 entries per 1,000 cycles for each merge
+pass. The merge figure is counted for each merge pass on its own, from the
+first to the last entry that it writes, and for the last pass from its first
+to its last voxel, counting the points that the voxels hold. The workload run
+of the testbench prints ``FIGURE pass0_beats_per_kcycle``, ``FIGURE
+merge_entries_per_kcycle`` (its merge passes together, over the sum of their
+spans) and ``FIGURE voxels_per_kcycle``, and each merge pass's span.
 
-With one request outstanding, a leaf gets 16 entries for each refill round
-trip of about 120 cycles, about 0.13 entries a cycle. A run that wins for a
-long stretch therefore slows the merge. Input already in Morton order is this
-slow case, and the testbench measures it.
+The goal covers pass 1 of every frame whose codes come in random order, since
+pass 1 reads whole quads and no refills. The ``pass1_rate`` run holds it at
+fan-ins of 12 and 16 (983, 986 and 980 at 1,100, 2,000 and 9,000 points), and
+the workload's pass 1 (3,000 points, fan-in 20) gives 989. Later passes read
+refills. With one request outstanding, a leaf gets 16 entries for each refill
+round trip of about 120 cycles, about 0.13 entries a cycle, so a leaf that wins
+for a long stretch slows the merge, and the goal does not cover these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow case
+     - Run
+     - Entries per 1,000 cycles
+   * - input already in Morton order, last pass
+     - ``morton`` (3,000 points, 19 runs)
+     - 282
+   * - a last pass with few runs (design review R1)
+     - ``workload`` (3,000 points, 19 runs)
+     - 917
+
+Other later passes were not measured on their own.
 
 First voxel latency
 ~~~~~~~~~~~~~~~~~~~
