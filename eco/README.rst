@@ -1,9 +1,9 @@
 Revisions B and C
 =================
 
-Revision B of Gemlik-VMS changes two functions in metal and vias alone, and
-revision C, on top of it, a third (below). Every
-base layer below M1 stays as in revision A, and no cell is added, moved or
+Revision B of Gemlik-VMS changes two functions in metal and vias alone.
+Release 1.1 had a revision C on top of it, which is kept below as it ran
+there. Every base layer below M1 stays as in revision A, and no cell is added, moved or
 resized. The new logic uses the spare gates that revision A placed in clusters
 over each level, and each lane is changed once in the lane's own layout, which
 the top then instantiates four times as before.
@@ -118,9 +118,16 @@ lane's report. When that run went to another folder, give it with
 Revision C
 ----------
 
-Revision C ends the last pass only once every read of it has answered, so
-that an SLVERR or DECERR in a beat behind the last voxel fails the frame, as the
-interface's Frame section asks (erratum E1 of revisions A and B). The change
+Revision C was release 1.1's third change. It ended the last pass only once
+every read of it had answered, so that an SLVERR or DECERR in a beat behind the
+last voxel failed the frame, as the interface's Frame section asks (erratum E1
+of release 1.1's revisions A and B). Revision A's RTL now holds that change and
+its voxel partition and top are laid out anew, so revision C has no layout to
+edit and is out of the build and CI. Its patch, change script, make rules
+(``eco/revc.mk``, ``eco/pictures_revc.mk``, ``tools/revc.mk``), sign-off
+configurations and bad inputs stay in the tree as release 1.1 ran them, at
+commit 3a76706; from that checkout, ``make revc`` builds it. The rest of this
+section describes it there. The change
 lies in the voxel partition alone, which revision B left as revision A routed
 it. The lane is revision B's, and the top keeps revision B's routed database
 and netlist; only its GDS is merged again with the new partition.

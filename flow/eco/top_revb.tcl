@@ -119,7 +119,11 @@ if {[eco_port [[$write_gate findITerm B1] getNet]] ne "hresetn"} {
 set valid_write [[$write_gate findITerm B2] getNet]
 
 # valid_write is AND5(hsel, hready, htrans[1], hwrite, mapped), mapped being an inverted OR
+# Repair can put a buffer between them.
 set valid_gate [net_driver $valid_write]
+while {$valid_gate ne "" && [regexp {^(BUF|HB)} [[[$valid_gate getInst] getMaster] getName]]} {
+  set valid_gate [net_driver [[[$valid_gate getInst] findITerm A] getNet]]
+}
 if {$valid_gate eq "" || ![string match AND5* [[[$valid_gate getInst] getMaster] getName]]} {
   error "eco: [$valid_write getName] is not driven by an AND5"
 }
