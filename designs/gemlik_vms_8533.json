@@ -70,13 +70,7 @@
       "+test=ahb",
       "+test=boundary +mem_reorder=1",
       "+test=wide +mem_reorder=2",
-      "+test=pass_end",
-      "+test=held_ar",
-      "+test=held_w",
-      "+test=held_w_long",
-      "+test=held_b",
-      "+test=big_count",
-      "+test=pass1_rate"
+      "+test=pass_end"
     ],
     "timescale": "1ns/1ps"
   },

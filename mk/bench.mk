@@ -25,13 +25,7 @@ BENCH_RUNS := \
   "+test=ahb" \
   "+test=boundary +mem_reorder=1" \
   "+test=wide +mem_reorder=2" \
-  "+test=pass_end" \
-  "+test=held_ar" \
-  "+test=held_w" \
-  "+test=held_w_long" \
-  "+test=held_b" \
-  "+test=big_count" \
-  "+test=pass1_rate"
+  "+test=pass_end"
 
 .PHONY: bench bench-build cases
 

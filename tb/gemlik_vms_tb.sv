@@ -2385,8 +2385,8 @@ module gemlik_vms_tb;
       test_name = "workload";
     end
     $display("bench: test %s, clk_core period %0.3f ns", test_name, period_ns);
-    if (!(test_name inside {"workload", "morton", "counts", "slverr", "decerr", "core_reset", "hclk_reset", "stalls", "ahb", "boundary", "wide", "pass_end",
-                         "held_ar", "held_w", "held_w_long", "held_b", "big_count", "pass1_rate"})) begin
+    if (!(test_name inside {"workload", "morton", "counts", "slverr", "decerr", "core_reset", "hclk_reset", "stalls", "ahb", "boundary", "wide",
+                            "pass_end"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     reset_all();
@@ -2405,6 +2405,7 @@ module gemlik_vms_tb;
     wait (test_ready);
     if (test_name == "workload") begin
       test_workload("workload");
+      test_pass1_rate();
       finish_test();
     end
   end
@@ -2421,6 +2422,7 @@ module gemlik_vms_tb;
     wait (test_ready);
     if (test_name == "counts") begin
       test_counts();
+      test_big_count();
       finish_test();
     end
   end
@@ -2493,30 +2495,10 @@ module gemlik_vms_tb;
     wait (test_ready);
     if (test_name == "pass_end") begin
       test_pass_end();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test_name inside {"held_ar", "held_w", "held_w_long", "held_b"}) begin
-      test_held(test_name);
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test_name == "big_count") begin
-      test_big_count();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test_name == "pass1_rate") begin
-      test_pass1_rate();
+      test_held("held_ar");
+      test_held("held_w");
+      test_held("held_w_long");
+      test_held("held_b");
       finish_test();
     end
   end
