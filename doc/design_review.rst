@@ -202,7 +202,7 @@ figure that ``make check-idle-power`` measures on the design, not on mutants.
        survivor.
    * - 94
      - top
-     - ``voxel_refill`` line 419
+     - ``voxel_refill`` line 518
      - ``!serve_read`` is stuck at 1 in ``serve_valid && !serve_read``, so
        ``serve_block`` and ``serve_rest`` reload from the leaf table in every
        cycle of ``serve_valid`` instead of the first.
@@ -288,10 +288,10 @@ are its findings.
        GDS files equal outside their header dates, and the released verdicts
        unchanged. The grade's constraints, stage scripts, RTL and sign-off
        configurations are files of their own, which no released target reads.
-     - ``make check-released`` in every ``make signoff``, which hashes every
-       input of the seven released sign-off runs (a GDS without its header
-       dates) against ``runs/released_inputs.txt``, and the clean run of the
-       grade's release
+     - ``make check-released``, which hashed every input of the seven
+       released sign-off runs (a GDS without its header dates) against
+       ``runs/released_inputs.txt`` in every ``make signoff`` of release 1.2,
+       and the clean run of the grade's release (run 18)
    * - G2
      - A locked testbench without a pending list counts as an empty locked
        list, which would turn the erratum rows of revisions A and B into

@@ -381,9 +381,9 @@ stay as in the clock tables above. Balance your tree to the grade's own
 insertion delay, which its Liberty models and its SS session log
 (``build/handoff_8533/work/logs/8533_top_ss.log``) give.
 
-The grade's top netlist holds 40 of the kit's hold buffers (34 ``HB2xp67``
-and 6 ``HB1xp67``, RVT) on the memory port's read data into the register
-slice, where they give flat hold at FF its margin (run 18). The flow keeps
+The grade's top netlist holds 5 of the kit's hold buffers (2 ``HB2xp67`` and
+3 ``HB1xp67``, RVT) on the memory port's read data into the register slice,
+where they give flat hold at FF its margin (run 19). The flow keeps
 these weak cells out of general repair; if your flow sets such cells
 ``dont_use``, keep it from resizing or removing these placed instances.
 

@@ -1252,7 +1252,7 @@ The 8533 grade runs ``clk_core`` at the LPDDR5X-8533 command clock of
 8 ps hold uncertainty. Everything else stays as at 1.0 GHz: ``hclk`` at
 400 MHz, scan shift at 100 MHz, the port budgets in ns, the layers, the IR
 shares, SLVT at most 28%, idle power at most 15% and the spares. The function
-is revision C's, and every register of revision C is kept. No pipeline stage
+is revision B's, and every register of revision B is kept. No pipeline stage
 is added, so the first voxel still leaves 33 cycles after the first point and
 every testbench run and figure holds unchanged.
 

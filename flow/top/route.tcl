@@ -34,6 +34,25 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 5.0} {
   report_worst_slack -min -digits 1
 }
 
+# Slow the memory port's read data that hold repair left short
+# Repair left a few read data into the register slice under its margin on the
+# extracted wires (RSZ-0064), and flat timing counts the port from a mean arrival a few
+# ps earlier at FF than the top's own. The cells of those paths take slower masters
+# where they stand, to 10 ps of hold at FF, each keeping 10 ps of setup at its endpoint.
+source flow/common/port_hold.tcl
+set port_hold_masters {}
+foreach size {2 3 4 4f 6f} {
+  lappend port_hold_masters BUFx${size}_ASAP7_75t_R
+}
+foreach size {1 2 3 4} {
+  lappend port_hold_masters HB${size}xp67_ASAP7_75t_R
+}
+incr added [routed_edit {
+  size_port_hold_buffers {mem_r*} fast 10.0 10.0 $port_hold_masters
+} $bottom_layer $top_layer $stage_dir/reports/route_drc.rpt $stage_dir/route.spef]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Save the touched-up layout
 if {$added > 0} {
   check_placement -verbose

@@ -87,6 +87,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
 # the cells of their paths where they stand rather than adding cells to the crowded
 # register slice. The kit's hold buffers (HBnxp67), which the flow keeps out of
 # general repair as weak drivers, fit the sites of the buffers that they replace.
+source flow/common/port_hold.tcl
 set port_hold_target 10.0
 set port_hold_masters {}
 foreach size {2 3 4 4f 6f} {

@@ -13,11 +13,14 @@ link_design $design
 set_kit_rules
 read_checked_sdc $sdc
 
-# Size the die
-# The core holds cells and their scan twins at 58%, in the plan's aspect of 70 by 123:
-# tall and narrow, to stand between the lane columns of the top.
+# Keep the frozen die
+# The outline joined the limits at RTL freeze, sized for the netlist of then at 58% in
+# the plan's aspect of 70 by 123, tall and narrow to stand between the lane columns of
+# the top. The core stays at those 1,633 sites by 574 rows (88.182 by 154.98 um), since
+# a netlist sized anew at 58% would outgrow the outline's limit.
 set margin 1.08
-lassign [core_size 0.58 [expr {70.0 / 123.0}]] core_width core_height
+set core_width [expr {1633 * 0.054}]
+set core_height [expr {574 * 0.27}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
