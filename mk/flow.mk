@@ -144,7 +144,7 @@ build/$(1)/groute.odb: build/$(1)/cts.odb build/$(1)/groute.stamp
 build/$(1)/route.stamp: FORCE $(2)
 	@$$(STAMP) $$@ $(2) $$(ROUTE_TCL) flow/$(1)/setup.tcl flow/$(1)/route.tcl \
 	  $$(if $$(wildcard flow/$(1)/clock_balance.tcl),flow/common/clock_balance.tcl flow/$(1)/clock_balance.tcl \
-	    flow/common/port_hold.tcl)
+	    flow/common/port_hold.tcl flow/common/delay_sizing.tcl)
 
 build/$(1)/route.odb: build/$(1)/groute.odb build/$(1)/route.stamp
 	@echo "flow: $(1) detailed route"

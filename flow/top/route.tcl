@@ -23,6 +23,27 @@ set partition_latencies [read_partition_latencies [list \
 set added [touch_up_clock_sinks {clk_core hclk} slow $partition_latencies 15 3 $stage_dir/route.spef \
   $bottom_layer $top_layer $stage_dir/reports/route_drc.rpt]
 
+# Size the delay buffers to the mean
+# The touch-ups leave groups on both sides of the target by up to a buffer's step, and
+# the clk_core registers spread over 43.2 ps on revision A's mended layout. One size of
+# a group's own delay buffers brings each group nearer its clock's mean register
+# arrival than a whole buffer can, in two rounds on the extracted wires.
+source flow/common/delay_sizing.tcl
+set delay_masters {}
+foreach size {2 3 4 4f 6f 8 10 12 12f 16f} {
+  lappend delay_masters BUFx${size}_ASAP7_75t_R
+}
+for {set round 1} {$round <= 2} {incr round} {
+  incr added [routed_edit {
+    puts "route: [size_delay_buffers {clk_core hclk} slow $partition_latencies $delay_masters] delay buffers resized"
+  } $bottom_layer $top_layer $stage_dir/reports/route_drc.rpt $stage_dir/route.spef]
+}
+
+# Time the ports from the touched-up trees
+# The port budgets count from the mean register arrival, which the sizing moved, so the
+# constraints are read again to time the ports as the routed layout will be.
+read_checked_sdc $sdc
+
 # Repair the hold that the later clocks took
 # A margin of 5 ps left flat hold at +5.7 ps and flat setup as it was.
 report_worst_slack -max -digits 1

@@ -27,6 +27,7 @@ set added [touch_up_clock_sinks {clk_core hclk} slow $partition_latencies 15 3 $
 # One size of a group's own delay buffers brings each group nearer its clock's mean
 # register arrival, at SS and at FF, than a whole buffer can, in two rounds on the
 # extracted wires.
+source flow/common/delay_sizing.tcl
 set delay_masters {}
 foreach size {2 3 4 4f 6f 8 10 12 12f 16f} {
   lappend delay_masters BUFx${size}_ASAP7_75t_R
