@@ -137,19 +137,22 @@ run that covers it. A second review of the plan added cases N1 to N5.
 Surviving mutants
 -----------------
 
-The mutation check of the sign-off leaves four mutants alive, 20 and 94 drawn
-at the top and 28 and 107 drawn in the voxel partition. Each row gives the
-changed expression and either the reason why no run of the top can tell the
-mutant from the design, or the stimulus that would. Signal names are those of
-the RTL, and a cycle is a ``clk_core`` cycle, so you can check every row
-against the source. A throwaway bench, not kept in the repository, also ran
-each mutated top beside the unchanged top on the same input pins through the
-eleven testbench runs of revision A, comparing every top output in every
-cycle: mutants 94, 28 and 107 changed no top output, and mutant 20 changed only
-the pins that its row names. No test is written for mutant 20, since the only
-pins that it changes carry a payload that AXI leaves undefined while its valid
-is low, and its other effect, a clock that runs between frames, is a power
-figure that ``make check-idle-power`` measures on the design, not on mutants.
+On this tree's RTL the mutation check of the sign-off leaves three mutants
+alive, 20 and 94 drawn at the top and 103 drawn in the voxel partition (run
+19). Each row gives the changed expression and either the reason why no run of
+the top can tell the mutant from the design, or the stimulus that would.
+Signal names are those of the RTL, and a cycle is a ``clk_core`` cycle, so you
+can check every row against the source. Rows 28 and 107 are release 1.1's
+draw, whose mutants no longer survive, and are kept for that release. A
+throwaway bench, not kept in the repository, ran each of release 1.1's mutated
+tops beside the unchanged top on the same input pins through the eleven
+testbench runs of revision A, comparing every top output in every cycle:
+mutants 94, 28 and 107 changed no top output, and mutant 20 changed only the
+pins that its row names. That bench was not run on this tree. No test is
+written for mutant 20, since the only pins that it changes carry a payload
+that AXI leaves undefined while its valid is low, and its other effect, a
+clock that runs between frames, is a power figure that ``make
+check-idle-power`` measures on the design, not on mutants.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +223,18 @@ figure that ``make check-idle-power`` measures on the design, not on mutants.
        is after the take. A picked leaf has therefore been walked already in
        the current group, and its entry is next written by its own take.
        After an error the walk and the take both stop, and the table holds.
+   * - 103
+     - voxel partition
+     - ``voxel_refill`` line 430
+     - ``opened`` is stuck at 0 in ``!opened``, so ``groups_open`` also counts
+       down in a cycle in which a group opens and a root mark pops, and from
+       then on holds one group fewer than the leaves.
+     - Reachable, and not tested. The low count would let a third group open
+       while two are in the leaves, against the plan's Group prefetch. The
+       open and the pop must meet in one cycle: in pass 1 a run-length walk
+       that starts in the cycle in which the previous group's mark leaves the
+       root, in a merge pass a group start in that cycle. No run of the bench
+       makes them meet, and no test that does was written in run 19.
    * - 28
      - voxel partition
      - ``voxel_refill`` line 680
