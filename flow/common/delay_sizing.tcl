@@ -36,6 +36,15 @@ proc sole_delay_buffers {block net count} {
   return $found
 }
 
+# Give the worst slew at a group's pins
+proc group_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # Size the delay buffers of each group to bring it to its clock's mean
 # A touch-up buffer moves a group by 20 to 40 ps, and the groups end on both sides of
 # the target by up to that much. The size of a delay buffer moves its group by up to
@@ -43,8 +52,9 @@ proc sole_delay_buffers {block net count} {
 # the size that puts the group's arrival nearest the mean of the clock's registers. A
 # partition's pin counts at its arrival plus the latency inside the partition. Arrivals
 # are timed on the extracted wires, with the new cell's pins. Returns the number of
-# buffers resized.
-proc size_delay_buffers {clocks corner latencies masters} {
+# buffers resized. A size must keep the slew at the group's pins within slew_limit (the
+# worst over the loaded corners), and a group over it takes the nearest size that is not.
+proc size_delay_buffers {clocks corner latencies masters slew_limit} {
   set block [ord::get_db_block]
   set resized 0
   foreach clock $clocks {
@@ -62,6 +72,7 @@ proc size_delay_buffers {clocks corner latencies masters} {
       set offset [expr {$arrival - [clock_arrival $probe $clock $corner]}]
       set best_error [expr {abs($arrival - $mean)}]
       lappend before $best_error
+      set best_within [expr {[group_slew $pins] <= $slew_limit}]
       foreach buffer $buffers {
         set name [$buffer getName]
         set original [[$buffer getMaster] getName]
@@ -72,8 +83,10 @@ proc size_delay_buffers {clocks corner latencies masters} {
           }
           replace_cell $name $master
           set error [expr {abs([clock_arrival $probe $clock $corner] + $offset - $mean)}]
-          if {$error < $best_error - 0.5} {
+          set within [expr {[group_slew $pins] <= $slew_limit}]
+          if {($within && !$best_within) || ($within == $best_within && $error < $best_error - 0.5)} {
             set best_error $error
+            set best_within $within
             set best $master
           }
         }

@@ -26,7 +26,9 @@ set added [touch_up_clock_sinks {clk_core hclk} slow $partition_latencies 15 3 $
 # Size the delay buffers to the mean
 # One size of a group's own delay buffers brings each group nearer its clock's mean
 # register arrival, at SS and at FF, than a whole buffer can, in two rounds on the
-# extracted wires.
+# extracted wires. Sign-off holds clock pins to 60 ps of slew at TT, and these nets
+# are about 1.6 times slower at SS, so a size must keep 90 ps at the worst loaded
+# corner.
 source flow/common/delay_sizing.tcl
 set delay_masters {}
 foreach size {2 3 4 4f 6f 8 10 12 12f 16f} {
@@ -34,7 +36,7 @@ foreach size {2 3 4 4f 6f 8 10 12 12f 16f} {
 }
 for {set round 1} {$round <= 2} {incr round} {
   incr added [routed_edit {
-    puts "route: [size_delay_buffers {clk_core hclk} slow $partition_latencies $delay_masters] delay buffers resized"
+    puts "route: [size_delay_buffers {clk_core hclk} slow $partition_latencies $delay_masters 90.0] delay buffers resized"
   } $bottom_layer $top_layer $stage_dir/reports/route_drc.rpt $stage_dir/route.spef]
 }
 
