@@ -125,10 +125,8 @@ checks-8533:
 
 # Known misses of the grade, each reported and not counted; one that passes fails
 # own-8533. Release 1.1's outline holds the voxel partition's larger netlist at 59.7%,
-# past its 58% sizing target, and the top's clk_core registers spread over 40.5 ps,
-# against 40 ps, between the sequencer's and the memory slice's read data. The README
-# lists both.
-GRADE_OWN_MISSES ?= check-utilization-8533 check-clock-tree
+# past its 58% sizing target. The README lists it.
+GRADE_OWN_MISSES ?= check-utilization-8533
 
 own-8533:
 	$(GRADE_CHECK_ENV) $(PYTHON) scripts/run_checks.py --misses $(GRADE_OWN_MISSES) -- $(GRADE_OWN)
