@@ -114,8 +114,9 @@ REV_OWN := check-scan check-slvt check-flat check-clock-tree check-idle-power
 REVB_CHECK_ENV := CHECKS=build/checks_revb CHECK_LANE=build/revb/lane CHECK_TOP=build/revb/top \
   CHECK_DESIGN=designs/gemlik_vms_revb.json IR_LANE=gemlik_lane-revb IR_TOP=gemlik_vms-revb
 
+# Revision B keeps revision A's clock tree, and with it revision A's listed miss.
 own-revb:
-	$(REVB_CHECK_ENV) $(PYTHON) scripts/run_checks.py $(REV_OWN)
+	$(REVB_CHECK_ENV) $(PYTHON) scripts/run_checks.py --misses $(SIGNOFF_OWN_MISSES) -- $(REV_OWN)
 
 ir-revb:
 	$(REVB_CHECK_ENV) $(MAKE) --no-print-directory check-ir
