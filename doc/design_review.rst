@@ -324,8 +324,8 @@ are its findings.
      - The plan states the assumption. The grade's rates at 107 cycles are
        measured on a copy of the memory model, and the miss is listed in the
        README.
-     - ``make latency-8533`` (run 13): merge rate 945 at 107 cycles against
-       951 at 100, Morton 640 against 662
+     - ``make latency-8533`` (run 19): merge rate 948 at 107 cycles against
+       951 at 100, Morton 641 against 662
 
 The grade's sign-off runs draw their mutants from the grade's RTL. At the top
 the check leaves 21 and 94 alive, and they change the same expressions as

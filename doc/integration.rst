@@ -412,9 +412,9 @@ Memory read latency
 
 The testbench's rates assume that the memory answers a read in 100 core
 cycles, which is 93.75 ns in the grade. A memory that keeps the 100 ns of
-release 1.1 answers in about 107 cycles, and the workload's merge rate then
-falls from 951 to 945 entries per 1,000 cycles, below the specification's 950
-(run 13, ``runs/r13_latency_8533.rst``). Keep the read latency at 100 core
+release 1.1 answers in about 107 cycles, and the workload's merge rate over
+all its merge passes then falls from 951 to 948 entries per 1,000 cycles, below
+the specification's 950 (run 19, ``make latency-8533``). Keep the read latency at 100 core
 cycles or less where your workload needs the full merge rate.
 
 Buffers for software

@@ -1400,9 +1400,9 @@ Memory latency
 The testbench's memory answers a read in 100 core cycles, so its rates hold for
 a memory that answers within 100 ns at 1.0 GHz. At 1.0667 GHz the same memory
 answers in about 107 cycles. ``make latency-8533`` measures the grade's rates
-at 107 cycles on a copy of the memory model (run 13). The workload's merge rate
-then falls from 951 to 945, below the 950 goal, and the Morton rate from 662 to
-640. The loss comes from the refill round trips of starved leaves and from the
-group boundaries of the first merge pass. Two refills outstanding for each
+at 107 cycles on a copy of the memory model (run 19). The workload's merge rate
+over all its merge passes then falls from 951 to 948, below the 950 goal, and
+the Morton rate from 662 to 641. The loss comes from the refill round trips of
+starved leaves in the later passes. Two refills outstanding for each
 leaf would lift it, but that changes the one-request-per-leaf rule and is not
 made in this grade.

@@ -37,20 +37,23 @@ gemlik_lane_8533,timed_endpoints,29644
 gemlik_lane_8533,wire_length_um,161857
 gemlik_vms,bench_merge_entries_per_kcycle,951
 gemlik_vms,bench_pass0_beats_per_kcycle,1000
+gemlik_vms,bench_pass1_entries_per_kcycle_1100,983
+gemlik_vms,bench_pass1_entries_per_kcycle_2000,986
+gemlik_vms,bench_pass1_entries_per_kcycle_9000,980
 gemlik_vms,bench_voxels_per_kcycle,632
-gemlik_vms,cell_area_um2,2430.82
+gemlik_vms,cell_area_um2,2469.27
 gemlik_vms,core_area_um2,81748.6
 gemlik_vms,die_area_um2,83077.5
 gemlik_vms,excepted_endpoints,808
 gemlik_vms,exceptions,16
-gemlik_vms,hold_slack_ns,0.004735
-gemlik_vms,max_delays_ns,5.6
+gemlik_vms,hold_slack_ns,0.00334
+gemlik_vms,max_delays_ns,3.8
 gemlik_vms,period_ns,1
-gemlik_vms,power_mw,168.813
-gemlik_vms,setup_slack_ns,0.048369
-gemlik_vms,synth_cells,7315
-gemlik_vms,timed_endpoints,13825
-gemlik_vms,wire_length_um,181854
+gemlik_vms,power_mw,172.856
+gemlik_vms,setup_slack_ns,0.031644
+gemlik_vms,synth_cells,7379
+gemlik_vms,timed_endpoints,13861
+gemlik_vms,wire_length_um,187495
 gemlik_vms-revb,bench_merge_entries_per_kcycle,951
 gemlik_vms-revb,bench_pass0_beats_per_kcycle,1000
 gemlik_vms-revb,bench_voxels_per_kcycle,632
@@ -101,19 +104,22 @@ gemlik_vms_8533,timed_endpoints,13825
 gemlik_vms_8533,wire_length_um,182837
 gemlik_voxel,bench_merge_entries_per_kcycle,951
 gemlik_voxel,bench_pass0_beats_per_kcycle,1000
+gemlik_voxel,bench_pass1_entries_per_kcycle_1100,983
+gemlik_voxel,bench_pass1_entries_per_kcycle_2000,986
+gemlik_voxel,bench_pass1_entries_per_kcycle_9000,980
 gemlik_voxel,bench_voxels_per_kcycle,632
-gemlik_voxel,cell_area_um2,9523.12
+gemlik_voxel,cell_area_um2,9606.79
 gemlik_voxel,core_area_um2,13666.4
 gemlik_voxel,die_area_um2,14196.3
 gemlik_voxel,excepted_endpoints,0
 gemlik_voxel,exceptions,4
-gemlik_voxel,hold_slack_ns,0.011931
+gemlik_voxel,hold_slack_ns,0.011497
 gemlik_voxel,period_ns,1
-gemlik_voxel,power_mw,10.2101
-gemlik_voxel,setup_slack_ns,0.029695
-gemlik_voxel,synth_cells,38327
-gemlik_voxel,timed_endpoints,65224
-gemlik_voxel,wire_length_um,349095
+gemlik_voxel,power_mw,13.0698
+gemlik_voxel,setup_slack_ns,0.033327
+gemlik_voxel,synth_cells,38419
+gemlik_voxel,timed_endpoints,65444
+gemlik_voxel,wire_length_um,355884
 gemlik_voxel-revc,bench_merge_entries_per_kcycle,951
 gemlik_voxel-revc,bench_pass0_beats_per_kcycle,1000
 gemlik_voxel-revc,bench_voxels_per_kcycle,632
