@@ -330,9 +330,10 @@ are its findings.
 The grade's sign-off runs draw their mutants from the grade's RTL. At the top
 the check leaves 21 and 94 alive, and they change the same expressions as
 release 1.1's 20 and 94 (``gemlik_clock_gate`` line 10 in
-``u_voxel.u_clock_gate``, and ``voxel_refill``'s ``serve_block`` at line 420
-of the grade's copy), so the rows above hold for them unchanged. In the voxel
-partition it leaves 107, release 1.1's 107, and three mutants of the divider's
-borrow network, 2, 13 and 20, which need at least 2^22, 897 and 225 points in
-one voxel, more than any frame of the locked bench holds. The divider's own
-bench (``make divider-8533-mutants``) kills all three.
+``u_voxel.u_clock_gate``, and ``voxel_refill``'s ``serve_block`` at line 518
+of the grade's copy, run 19), so the rows above hold for them unchanged. In the voxel
+partition run 19 leaves 103, the same expression as revision A's 103, and
+three mutants of the divider's borrow network, 2, 14 and 22, the same
+expressions as release 1.2's 2, 13 and 20, which need at least 2^22, 897 and
+225 points in one voxel, more than any frame of the locked bench holds. The
+divider's own bench (``make divider-8533-mutants``) kills all three.

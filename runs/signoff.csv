@@ -88,20 +88,23 @@ gemlik_vms-revc,timed_endpoints,13825
 gemlik_vms-revc,wire_length_um,183033
 gemlik_vms_8533,bench_merge_entries_per_kcycle,951
 gemlik_vms_8533,bench_pass0_beats_per_kcycle,1000
+gemlik_vms_8533,bench_pass1_entries_per_kcycle_1100,983
+gemlik_vms_8533,bench_pass1_entries_per_kcycle_2000,986
+gemlik_vms_8533,bench_pass1_entries_per_kcycle_9000,980
 gemlik_vms_8533,bench_voxels_per_kcycle,632
-gemlik_vms_8533,cell_area_um2,2485.61
+gemlik_vms_8533,cell_area_um2,2437.69
 gemlik_vms_8533,core_area_um2,81748.6
 gemlik_vms_8533,die_area_um2,83077.5
 gemlik_vms_8533,excepted_endpoints,808
 gemlik_vms_8533,exceptions,16
-gemlik_vms_8533,hold_slack_ns,0.003654
-gemlik_vms_8533,max_delays_ns,5.5375
+gemlik_vms_8533,hold_slack_ns,0.004936
+gemlik_vms_8533,max_delays_ns,3.7375
 gemlik_vms_8533,period_ns,0.9375
-gemlik_vms_8533,power_mw,180.302
-gemlik_vms_8533,setup_slack_ns,0.011943
-gemlik_vms_8533,synth_cells,7296
-gemlik_vms_8533,timed_endpoints,13825
-gemlik_vms_8533,wire_length_um,182837
+gemlik_vms_8533,power_mw,184.604
+gemlik_vms_8533,setup_slack_ns,0.012392
+gemlik_vms_8533,synth_cells,7330
+gemlik_vms_8533,timed_endpoints,13861
+gemlik_vms_8533,wire_length_um,180279
 gemlik_voxel,bench_merge_entries_per_kcycle,951
 gemlik_voxel,bench_pass0_beats_per_kcycle,1000
 gemlik_voxel,bench_pass1_entries_per_kcycle_1100,983
@@ -137,16 +140,19 @@ gemlik_voxel-revc,timed_endpoints,65224
 gemlik_voxel-revc,wire_length_um,349213
 gemlik_voxel_8533,bench_merge_entries_per_kcycle,951
 gemlik_voxel_8533,bench_pass0_beats_per_kcycle,1000
+gemlik_voxel_8533,bench_pass1_entries_per_kcycle_1100,983
+gemlik_voxel_8533,bench_pass1_entries_per_kcycle_2000,986
+gemlik_voxel_8533,bench_pass1_entries_per_kcycle_9000,980
 gemlik_voxel_8533,bench_voxels_per_kcycle,632
-gemlik_voxel_8533,cell_area_um2,9633.81
+gemlik_voxel_8533,cell_area_um2,9667.23
 gemlik_voxel_8533,core_area_um2,13666.4
 gemlik_voxel_8533,die_area_um2,14196.3
 gemlik_voxel_8533,excepted_endpoints,0
 gemlik_voxel_8533,exceptions,4
-gemlik_voxel_8533,hold_slack_ns,0.010022
+gemlik_voxel_8533,hold_slack_ns,0.009576
 gemlik_voxel_8533,period_ns,0.9375
-gemlik_voxel_8533,power_mw,11.1317
-gemlik_voxel_8533,setup_slack_ns,0.034281
-gemlik_voxel_8533,synth_cells,39396
-gemlik_voxel_8533,timed_endpoints,65224
-gemlik_voxel_8533,wire_length_um,350969
+gemlik_voxel_8533,power_mw,14.2709
+gemlik_voxel_8533,setup_slack_ns,0.009196
+gemlik_voxel_8533,synth_cells,39927
+gemlik_voxel_8533,timed_endpoints,65444
+gemlik_voxel_8533,wire_length_um,354705
