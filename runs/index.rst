@@ -460,3 +460,80 @@ Areas are standard-cell area in um2 without the SRAMs.
      - 0
      - 137,613
      - 2,486
+   * - :doc:`r19_defects_relaid`
+     - 6bbcdfb
+     - bench, revision A's RTL before the mends
+     - drain check restored and new cases: each fails (AR IDs 8, 12, 16 offered 9 to 227 cycles late; strobed W beats and two AWs about 3,000 cycles late; a 32-beat first read across 4 KB; pass 1 at 699, 873, 687)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r19_defects_relaid`
+     - f0a2b57
+     - voxel, revision A
+     - whole sign-off, PASS, in the frozen die (sized 58.7%); a first run sized anew failed goals (14,262 um2)
+     - +33.3
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 38,329
+     - 9,607
+   * - :doc:`r19_defects_relaid`
+     - bf07f44
+     - top, revision A
+     - whole sign-off, PASS; port hold step and delay sizing with a clock slew rule (a first run failed clocks, 67.7 ps at TT); clock spread 48.9 ps, a listed own-check miss
+     - +31.6
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 7,374
+     - 2,469
+   * - :doc:`r19_defects_relaid`
+     - 3f5dfe1
+     - voxel, grade 8533
+     - whole sign-off, PASS; a port buffer given SLVT in place (a first run missed setup by 0.8 ps)
+     - +9.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 39,837
+     - 9,667
+   * - :doc:`r19_defects_relaid`
+     - bf07f44
+     - top, grade 8533
+     - whole sign-off, PASS, 32 items; laid out again on the voxel partition's new views with the clock slew rule (spread 27.5 ps)
+     - +12.4
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 7,325
+     - 2,438
+   * - :doc:`r19_defects_relaid`
+     - bf07f44
+     - lane, revision B
+     - whole sign-off, PASS, 29 items (revision B's lane change on the unchanged lane)
+     - +80.1
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 22,835
+     -
+   * - :doc:`r19_defects_relaid`
+     - bf07f44
+     - top, revision B
+     - whole sign-off, PASS, 31 items; revision B's change re-made on revision A's new top (13 spare gates)
+     - +32.7
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 7,366
+     - 2,469

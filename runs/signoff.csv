@@ -56,20 +56,23 @@ gemlik_vms,timed_endpoints,13861
 gemlik_vms,wire_length_um,187495
 gemlik_vms-revb,bench_merge_entries_per_kcycle,951
 gemlik_vms-revb,bench_pass0_beats_per_kcycle,1000
+gemlik_vms-revb,bench_pass1_entries_per_kcycle_1100,983
+gemlik_vms-revb,bench_pass1_entries_per_kcycle_2000,986
+gemlik_vms-revb,bench_pass1_entries_per_kcycle_9000,980
 gemlik_vms-revb,bench_voxels_per_kcycle,632
-gemlik_vms-revb,cell_area_um2,2430.82
+gemlik_vms-revb,cell_area_um2,2469.27
 gemlik_vms-revb,core_area_um2,81748.6
 gemlik_vms-revb,die_area_um2,83077.5
 gemlik_vms-revb,excepted_endpoints,808
 gemlik_vms-revb,exceptions,16
-gemlik_vms-revb,hold_slack_ns,0.004735
-gemlik_vms-revb,max_delays_ns,5.6
+gemlik_vms-revb,hold_slack_ns,0.00334
+gemlik_vms-revb,max_delays_ns,3.8
 gemlik_vms-revb,period_ns,1
-gemlik_vms-revb,power_mw,168.737
-gemlik_vms-revb,setup_slack_ns,0.048328
-gemlik_vms-revb,synth_cells,7297
-gemlik_vms-revb,timed_endpoints,13825
-gemlik_vms-revb,wire_length_um,183033
+gemlik_vms-revb,power_mw,172.784
+gemlik_vms-revb,setup_slack_ns,0.032685
+gemlik_vms-revb,synth_cells,7371
+gemlik_vms-revb,timed_endpoints,13861
+gemlik_vms-revb,wire_length_um,189004
 gemlik_vms-revc,bench_merge_entries_per_kcycle,951
 gemlik_vms-revc,bench_pass0_beats_per_kcycle,1000
 gemlik_vms-revc,bench_voxels_per_kcycle,632
