@@ -19,3 +19,8 @@ help:
 	@echo "make signoff      rebuild every level and run the whole sign-off"
 
 FORCE:
+
+# Remove a stage's output when its recipe fails
+# A stage can write its database before a later step fails, and a newer file would
+# otherwise stand as built.
+.DELETE_ON_ERROR:
