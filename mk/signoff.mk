@@ -73,10 +73,7 @@ signoff-top:
 SIGNOFF_OWN := check-xstate check-scan check-slvt check-flat check-utilization check-spares check-idle-power \
   check-clock-tree check-ir check-faults check-idle-power-fault check-clock-tree-fault
 # Known misses, each reported and not counted; one that passes fails signoff-own.
-# Revision A's top spreads its clk_core registers over 48.9 ps, against 40 ps: three
-# spare flops whose clock buffers the sizing had to strengthen for slew arrive 16 ps
-# before the other registers. The README lists it.
-SIGNOFF_OWN_MISSES ?= check-clock-tree
+SIGNOFF_OWN_MISSES ?=
 signoff-own:
 	$(PYTHON) scripts/run_checks.py --misses $(SIGNOFF_OWN_MISSES) -- $(SIGNOFF_OWN)
 

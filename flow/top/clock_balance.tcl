@@ -192,7 +192,7 @@ proc routed_edit {script bottom_layer top_layer drc_report spef} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [$inst getName]
     }
   }
   uplevel 1 $script
@@ -207,8 +207,10 @@ proc routed_edit {script bottom_layer top_layer drc_report spef} {
     }
   }
   detailed_placement
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+  # Unlock by name, since the edit may have removed cells
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }

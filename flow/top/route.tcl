@@ -41,6 +41,127 @@ for {set round 1} {$round <= 2} {incr round} {
   } $bottom_layer $top_layer $stage_dir/reports/route_drc.rpt $stage_dir/route.spef]
 }
 
+# Hang outlying spare flop groups on their functional neighbours
+# A group of spare flops alone can be spread so widely that the slew limit forbids the
+# size that would bring it to the mean: three such flops on revision A's layout stood
+# 25 ps before the mean, and the registers spread over 48.9 ps. A spare flop has no
+# function until a change uses it, so each flop of a group more than 10 ps from the
+# mean takes the clock net of the nearest register group within 10 ps of it, and the
+# buffers that then drive nothing are removed.
+proc rehang_spare_flops {clock corner latencies tolerance {count_only 0}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set mean [mean_clock_arrival $clock $corner]
+  set targets {}
+  set outliers {}
+  foreach group [clock_groups $clock $corner $latencies] {
+    lassign $group pins arrival net
+    set spare 1
+    foreach pin $pins {
+      if {![string match spare_*_flop_* [get_full_name $pin]]} {
+        set spare 0
+      }
+    }
+    if {[string match */clk_core [get_full_name [lindex $pins 0]]]} {
+      continue
+    }
+    if {$spare && abs($arrival - $mean) > $tolerance} {
+      lappend outliers $group
+    } elseif {!$spare && abs($arrival - $mean) <= $tolerance} {
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        lassign [$inst getLocation] x y
+        lappend targets [list $x $y $net]
+      }
+    }
+  }
+  if {$count_only} {
+    return [llength $outliers]
+  }
+  set moved 0
+  set removed 0
+  set touched {}
+  foreach group $outliers {
+    lassign $group pins arrival old_net
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach target $targets {
+        lassign $target target_x target_y target_net
+        set distance [expr {abs($target_x - $x) + abs($target_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $target_net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "clock: no register group of $clock within $tolerance ps of the mean"
+      }
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+      $iterm disconnect
+      $iterm connect [$block findNet $best]
+      $inst setDoNotTouch $held
+      lappend touched $best
+      puts [format "clock: %s from %s (%.1f ps) to %s, %.1f um away" $name $old_net $arrival $best \
+        [expr {double($best_distance) / $units}]]
+      incr moved
+    }
+
+    # Remove the buffers that drive nothing now
+    set net [$block findNet $old_net]
+    while {$net ne "NULL"} {
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$driver eq "" || $loads > 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      puts "clock: [$driver getName] removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      lappend touched [$input getName]
+      set net $input
+    }
+  }
+
+  # Route the nets that gained or lost a pin again
+  set rerouted 0
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "clock: $moved spare flops of $clock moved, $removed buffers removed, $rerouted nets routed again"
+  return $moved
+}
+if {[rehang_spare_flops clk_core slow $partition_latencies 10.0 1] > 0} {
+  set rehung 0
+  incr added [routed_edit {
+    set rehung [rehang_spare_flops clk_core slow $partition_latencies 10.0]
+  } $bottom_layer $top_layer $stage_dir/reports/route_drc.rpt $stage_dir/route.spef]
+  incr added $rehung
+}
+
 # Time the ports from the touched-up trees
 # The port budgets count from the mean register arrival, which the sizing moved, so the
 # constraints are read again to time the ports as the routed layout will be.
