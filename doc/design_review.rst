@@ -138,8 +138,8 @@ Surviving mutants
 -----------------
 
 On this tree's RTL the mutation check of the sign-off leaves three mutants
-alive, 20 and 94 drawn at the top and 103 drawn in the voxel partition (run
-19). Each row gives the changed expression and either the reason why no run of
+alive, 20 and 94 drawn at the top and 103 drawn in the voxel partition (runs
+19 and 20). Each row gives the changed expression and either the reason why no run of
 the top can tell the mutant from the design, or the stimulus that would.
 Signal names are those of the RTL, and a cycle is a ``clk_core`` cycle, so you
 can check every row against the source. Rows 28 and 107 are release 1.1's
@@ -229,12 +229,32 @@ check-idle-power`` measures on the design, not on mutants.
      - ``opened`` is stuck at 0 in ``!opened``, so ``groups_open`` also counts
        down in a cycle in which a group opens and a root mark pops, and from
        then on holds one group fewer than the leaves.
-     - Reachable, and not tested. The low count would let a third group open
-       while two are in the leaves, against the plan's Group prefetch. The
-       open and the pop must meet in one cycle: in pass 1 a run-length walk
-       that starts in the cycle in which the previous group's mark leaves the
-       root, in a merge pass a group start in that cycle. No run of the bench
-       makes them meet, and no test that does was written in run 19.
+     - Unobservable, by the argument below, which is not a formal proof. The
+       mutant differs only in a cycle with both ``opened`` and
+       ``root_mark_popped``. With ``groups_open`` at 0 no mark can pop, and at
+       2 no group can open. At 1 the mark that pops is that of the one group
+       in the leaves, the group opened last. Apart from ``groups_open``,
+       ``send_walking``, ``walking`` and ``fetched``, every term of
+       ``send_start`` and ``group_start`` holds from the first cycle of a pass
+       until its last group has opened, so an open in the cycle of that pop
+       needs one of three changes in the cycle before. ``groups_open`` may
+       fall from 2, but ``voxel_writeback`` pops no two marks less than three
+       cycles apart, because ``mark_pop`` needs ``run_loaded``, which falls
+       after each mark and is set again only with a nonzero ``run_left``. The
+       walk of the group in the leaves may end, but its mark needs the run
+       length of leaf 31 that the walk has just sent, or in a merge pass the
+       reads that it has just issued. ``fetched`` may rise, but only once the
+       group's last entry has left the lane buffers, ten registers from the
+       root. The last pass has a single group, and after an error ``failed``
+       holds both opens low. An assertion at the end of ``voxel_refill``
+       checks in every simulation that the two never meet, and all 12 bench
+       runs pass with it on both RTL trees (run 20). The same assertion one
+       cycle later, against a mark popped in the cycle before, fails in 11 of
+       the 12 runs. A throwaway probe of run 20 over about 2,100 more frames of
+       257 to 11,975 points, with reordered and slowed memory and a slowed
+       stream, counted 35,841 opens and no meet. The nearest were a mark 36
+       cycles after a walk's end and 10 cycles after ``fetched`` rose, and two
+       marks 3 cycles apart.
    * - 28
      - voxel partition
      - ``voxel_refill`` line 680

@@ -807,4 +807,15 @@ module voxel_refill
 
   assign read_idle = (reads_open == '0) && lanes_empty && !(fetch_valid && !failed);
 
+  // check the group count's premise
+  // groups_open holds when a group opens as a root mark pops, and no such cycle
+  // occurs: marks pop at least three cycles apart, and the other events that let a
+  // group open (a walk's end, the lanes emptying) come ten or more cycles before the
+  // mark of the group in the leaves reaches the root.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(opened && root_mark_popped));
+    end
+  end
+
 endmodule
