@@ -46,8 +46,32 @@ for {set round 1} {$round <= 2} {incr round} {
 # size that would bring it to the mean: three such flops on revision A's layout stood
 # 25 ps before the mean, and the registers spread over 48.9 ps. A spare flop has no
 # function until a change uses it, so each flop of a group more than 10 ps from the
-# mean takes the clock net of the nearest register group within 10 ps of it, and the
-# buffers that then drive nothing are removed.
+# mean takes the clock net of the nearest ungated register group within 10 ps of it,
+# and the buffers that then drive nothing are removed. A spare flop behind a clock gate
+# would be clocked by a functional enable, and equivalence could not decide its state.
+proc gated_clock_net {block net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      error "clock: [$net getName] is driven by [$driver getName] ($master)"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc rehang_spare_flops {clock corner latencies tolerance {count_only 0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -67,7 +91,7 @@ proc rehang_spare_flops {clock corner latencies tolerance {count_only 0}} {
     }
     if {$spare && abs($arrival - $mean) > $tolerance} {
       lappend outliers $group
-    } elseif {!$spare && abs($arrival - $mean) <= $tolerance} {
+    } elseif {!$spare && abs($arrival - $mean) <= $tolerance && ![gated_clock_net $block [$block findNet $net]]} {
       foreach pin $pins {
         set name [get_full_name $pin]
         set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
@@ -99,7 +123,7 @@ proc rehang_spare_flops {clock corner latencies tolerance {count_only 0}} {
         }
       }
       if {$best eq ""} {
-        error "clock: no register group of $clock within $tolerance ps of the mean"
+        error "clock: no ungated register group of $clock within $tolerance ps of the mean"
       }
       set held [$inst isDoNotTouch]
       $inst setDoNotTouch 0
