@@ -16,7 +16,8 @@ SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_RECORD),--record) -j $(SIGNOFF_JOBS)
 #
 # make signoff builds revisions A and B and the 8533 grade, signs off every level of
 # each in whole runs, and runs their checks and own checks. A partition's run goes
-# before its top's, whose levels check reads the partition's report.
+# before its top's, whose levels check reads the partition's report, and revision A's
+# own checks wait for the top's run, since the summed IR drop reads all three reports.
 SIGNOFF_CORES ?= 14
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_BUILDS := \
@@ -37,7 +38,7 @@ SIGNOFF_GRAPH := $(SIGNOFF_BUILDS) \
   release-vms-8533@5:build-top-8533,release-lane-8533,release-voxel-8533,revb-top \
   checks-revb@2:revb-top,revb-src \
   checks-8533@2:build-top-8533,revb-src \
-  signoff-own@2:build-top \
+  signoff-own@2:build-top,signoff-top \
   own-revb@2:revb-top,revb-src \
   own-8533@2:build-top-8533 \
   ir-revb@1:signoff-vms-revb,signoff-lane-revb \
