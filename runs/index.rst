@@ -537,3 +537,47 @@ Areas are standard-cell area in um2 without the SRAMs.
      - 0
      - 7,366
      - 2,469
+   * - :doc:`r20_spare_clocks`
+     - 0db5588
+     - top, revision A
+     - route stage and routed ECO (flow); spare flops moved to an ungated register group, clk_core spread 33.3 ps
+     - +30.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 7,374
+     - 2,469
+   * - :doc:`r20_spare_clocks`
+     - fd15322
+     - top, revision A
+     - clean make signoff, whole run, PASS, 32 items (not recorded)
+     - +31.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 7,374
+     - 2,469
+   * - :doc:`r20_spare_clocks`
+     - fd15322
+     - top, revision B
+     - clean make signoff, whole run, PASS, 32 items (not recorded); revision B's change on the new top
+     - +31.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 7,366
+     - 2,469
+   * - :doc:`r20_spare_clocks`
+     - fd15322
+     - all levels
+     - clean make signoff, 24 of 24 targets passed in 7,766 s; other levels as run 19
+     -
+     -
+     -
+     -
+     -
+     -
+     -

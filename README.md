@@ -12,8 +12,10 @@ function at 0.9375 ns on a layout of its own.
 
 <img src="doc/images/top.png" alt="Routed top level" width="480">
 
-**Status: not signed off as a release; the figures below are from run 19,
-whose runs and commits are in runs/index.rst.** This tree mends five defects
+**Status: signed off at every level of revisions A and B and of the grade in
+one clean `make signoff` of commit fd15322 (run 20, 24 of 24 targets passed),
+and not released under a new number. The figures below are from that run;
+runs/index.rst names every run and its commit.** This tree mends five defects
 that every earlier release has (runs/r19_defects_relaid.rst): frames of 2^24 -
 3 points and more never ended, the memory port went on presenting requests and
 strobed write beats for up to 3,000 cycles after an error response, the first
@@ -22,12 +24,13 @@ ended the last pass before its reads had answered (erratum E1), and the bound
 from `rst_core_n` to its synchronizer was wider than its written reason.
 Revision A's voxel partition and top, revision B's top change and the grade's
 voxel partition and top are laid out anew in release 1.1's outlines, pins,
-straps and feed points, and the lanes of all three are as before. Whole
-recorded sign-off runs of these layouts gave SIGNOFF PASS at every level of
-revision A, revision B and the grade, and their own checks pass but for two
-listed misses: revision A's and B's top clock spread (48.9 and 48.0 ps against
-40 ps) and the grade's voxel sizing (59.7% against 58 +- 1%). No clean `make
-signoff` of this tree has been run.
+straps and feed points, and the lanes of all three are as before. In run 20
+revision A's top moved three spare flops to an ungated register group's clock,
+which brought its clock spread within 40 ps (runs/r20_spare_clocks.rst). The
+whole sign-off runs of that clean run gave SIGNOFF PASS at every level of
+revision A, revision B and the grade (the grade's with `--release`), and the
+own checks pass but for one listed miss, the grade's voxel sizing (59.7%
+against 58 +- 1%).
 
 | Release | Commit | Revisions | Sign-off |
 |---|---|---|---|
@@ -42,27 +45,29 @@ A's RTL now; its rules stay in the tree and run at commit 3a76706.
 ## Targets and results
 
 Timing is after extraction, setup at the slow corner (SS) and hold at the fast
-corner (FF), with 5% OCV. Each figure comes from run 19 (whole `signoff run`
-of each level, recorded in [runs/signoff.csv](runs/signoff.csv), or an own
-check of `make signoff` on the same layouts) unless it names another run.
-Figures that rest on the SRAM's typical-only timing and power views are
-estimates.
+corner (FF), with 5% OCV. Each figure comes from the clean `make signoff` of
+commit fd15322 in run 20 (a whole `signoff run` of each level, or an own
+check) unless it names another run. Its layouts of the lanes, the voxel
+partitions and the grade's top are those of run 19, whose whole runs are
+recorded in [runs/signoff.csv](runs/signoff.csv); revision A's and B's tops
+changed in run 20, and their runs there are not recorded. Figures that rest on
+the SRAM's typical-only timing and power views are estimates.
 
 | Target | Specification | Revision A | Revision B | Grade 8533 | Run |
 |---|---|---|---|---|---|
-| clk_core setup at SS, 30 ps uncertainty | 1.0 GHz | lane +80.1 ps (estimate, SRAM views), voxel +33.3 ps, top +31.6 ps | lane +80.1 ps, top +32.7 ps | 0.9375 ns: lane +74.7 ps (estimate, SRAM views), voxel +9.2 ps, top +12.4 ps | sign-off slack |
-| clk_core hold at FF, 8 ps uncertainty | positive | lane +11.6 ps, voxel +11.5 ps, top +3.3 ps | lane +11.7 ps, top +3.3 ps | lane +11.3 ps, voxel +9.6 ps, top +4.9 ps | sign-off slack |
-| Flat timing across the hierarchy | met | setup +25.6 ps, hold +4.6 ps, both modes at SS and FF | setup +25.6 ps, hold +4.6 ps | setup +13.2 ps, hold +5.4 ps, both modes at SS and FF | `make check-flat`, `make own-revb`, `make own-8533` |
+| clk_core setup at SS, 30 ps uncertainty | 1.0 GHz | lane +80.1 ps (estimate, SRAM views), voxel +33.3 ps, top +31.2 ps | lane +80.1 ps, top +31.2 ps | 0.9375 ns: lane +74.7 ps (estimate, SRAM views), voxel +9.2 ps, top +12.4 ps | sign-off slack |
+| clk_core hold at FF, 8 ps uncertainty | positive | lane +11.6 ps, voxel +11.5 ps, top +3.6 ps | lane +11.7 ps, top +3.6 ps | lane +11.3 ps, voxel +9.6 ps, top +4.9 ps | sign-off slack |
+| Flat timing across the hierarchy | met | setup +25.6 ps, hold +4.8 ps, both modes at SS and FF | setup +25.6 ps, hold +4.8 ps | setup +13.2 ps, hold +5.4 ps, both modes at SS and FF | `make check-flat`, `make own-revb`, `make own-8533` |
 | hclk | 400 MHz, 75 ps setup uncertainty | met | met | met | sign-off slack |
 | Modes | functional, scan shift at 100 MHz | both timed at every corner; every chain shifts | both timed; every chain shifts | both timed; every chain shifts | sign-off; `make check-scan`, `make own-revb`, `make own-8533` |
 | Port budgets | memory 550 ps, voxels 400 ps, AHB 1,250 ps; `rst_core_n` 300 ps past its budget | met | met | met, the same budgets in ns | sign-off sdc, slack |
-| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 20.6 ps, top 48.9 ps (missed, three spare flops) and 23.1 ps (hclk); levels within 21.8 ps | clock nets unchanged; top 48.0 ps (missed, the same spare flops) and 23.7 ps | lane 25.8 ps, voxel 20.6 ps, top 27.5 ps (clk_core) and 17.6 ps (hclk); levels within 13.6 ps | `make check-clock-tree`, `make own-revb`, `make own-8533` |
+| Clock trees | 40 ps spread in a level, levels within 40 ps | lane 33.6 ps, voxel 20.6 ps, top 33.3 ps (clk_core) and 23.1 ps (hclk); levels within 21.8 ps | clock nets unchanged; top 33.1 ps and 23.5 ps; levels within 21.9 ps | lane 25.8 ps, voxel 20.6 ps, top 27.5 ps (clk_core) and 17.6 ps (hclk); levels within 13.6 ps | `make check-clock-tree`, `make own-revb`, `make own-8533` |
 | Outlines | lane 12,720, voxel 14,200, top 83,100 um2 at most | 12,719, 14,196, 83,077 um2 | the same | the same, with release 1.1's pins, straps and feed points | sign-off goals; grade: also frozen, rebuilt |
 | Utilization | lanes 52%, voxel 58% | sized at 52.5% and 58.7% in release 1.1's outlines; 57.7% and 70.7% routed | the same | sized at 52.5% and 59.7% (voxel missed, outline fixed) | `make check-utilization`, `make own-8533` |
 | Layers | lane M1-M6, voxel M1-M5, top M1-M7 | as specified | as specified | as specified | sign-off routing |
 | Static IR drop (estimate) | 1.0% in a partition, 1.5% at the top, 2.5% summed | lane 0.62%, voxel 0.11%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.62%, top 1.02% VDD and 0.94% VSS; summed 1.63% | lane 0.66%, voxel 0.12%, top 1.08% VDD and 1.00% VSS; summed 1.74% | sign-off ir; `make check-ir`, `make ir-revb`, `make ir-8533` |
 | SLVT share | at most 28% | lane 7.3%, voxel 2.2%, top 4.6% | the same cells | lane 6.1%, voxel 3.5%, top 4.7% | `make check-slvt`, `make own-8533` |
-| Idle power | at most 15% of full load | 3.2% (1.227 of 38.500 mW, standard cells, TT) | 3.2% (1.227 of 38.516 mW) | 3.8% (1.495 of 39.519 mW) | `make check-idle-power`, `make own-revb`, `make own-8533` |
+| Idle power | at most 15% of full load | 3.2% (1.237 of 38.492 mW, standard cells, TT) | 3.2% (1.238 of 38.507 mW) | 3.8% (1.495 of 39.519 mW) | `make check-idle-power`, `make own-revb`, `make own-8533` |
 | Spare cells | 2% of cell area, every clock, 30 um reach | as planned at every level | 32 gates used in the lane, 13 at the top | as planned at every level | `build/*/reports/final_spares.txt` |
 | Pass 0 rate | 950 beats per 1,000 cycles | 1000 | 1000 | 1000 | bench workload run |
 | Merge rate | 950 entries per 1,000 cycles in each merge pass | pass 1: 983, 986, 980 (1,100, 2,000, 9,000 points) and 989 (workload); later passes below it in the slow cases of the plan: workload's last pass 917, Morton 282; all merge passes of the workload together 951 | pass 1 as revision A; all merge passes 951 on the workload, 662 on Morton-ordered input | as revision B at the bench's 100 cycles | bench workload and morton runs |
@@ -94,7 +99,9 @@ Closed:
 - The clock trees (runs/r07_clock_balance.rst, r17): the lane's SRAMs are
   clocked at the registers' latency, the tops' trees are balanced to the
   partitions' register means on global routes, touched up on the extracted
-  wires and their delay buffers sized to the mean arrival.
+  wires and their delay buffers sized to the mean arrival. At revision A's
+  top, a group of spare flops alone that stays more than 10 ps from the mean
+  is hung on the nearest ungated register group (runs/r20_spare_clocks.rst).
 - The routed ECO stage keeps an edit only when neither slack nor the router's
   count gets worse, and says what it kept in `reports/eco_decision.txt`. The
   tops' route stages slow the memory port's read data in place to 10 ps of
@@ -110,20 +117,22 @@ Closed:
 - CI (`make test`): lock, design, bench, mutants and coverage at the top and
   at the lane, the lane through placement with its placed check, equivalence
   of the placed lane, and early checks of every level of revision A and of the
-  grade. `.ci/run` in a fresh clone of 759f31e with an empty HOME passed in
-  754 s (run 19).
+  grade. `.ci/run` in a fresh clone of fd15322 with an empty HOME passed in
+  805 s (run 20).
 - Hand-off: `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, the
   netlist, SPEF and the SDC of each mode for every level of revisions A and
   B, from a table of revisions and levels, with a manifest, and `make
   handoff-8533` the grade's ([doc/integration.rst](doc/integration.rst)).
-  They were not run on this tree's layouts apart from the grade's hand-off
-  inside `make checks-8533`.
+  `make handoff` and `make handoff-fault` ran on the layouts of 0db5588 (run
+  20), and the grade's hand-off runs inside `make checks-8533`.
 
 Open, and weaknesses found:
 
-- No clean `make signoff` of this tree has been run, so the design is not
-  signed off as a release. The whole runs of run 19 were made on the working
-  build, level by level, with the commits named in runs/index.rst.
+- Revisions A and B are signed off in whole runs of `make signoff`, not with
+  `--release`, and their tops' runs of run 20 are not recorded in
+  runs/signoff.csv, which holds run 19's records of the earlier tops. The
+  runs' record check compares their figures with those records, and passed
+  within its 2%.
 - The grade's voxel partition is sized at 59.7% in release 1.1's fixed outline
   against 58 +- 1% (listed miss of `make own-8533`): its netlist is 4% larger
   than revision A's, nearly all in the divider's Han-Carlson networks, and the
@@ -132,14 +141,6 @@ Open, and weaknesses found:
   17 and 18); a top tree whose upper levels do not follow placement is the
   change proposed for that, and is not built. One other divider structure has
   been tried, so this is not yet a target missed after three attempts.
-- Revision A's top spreads its `clk_core` registers over 48.9 ps against 40
-  ps (revision B's over 48.0 ps), a listed miss of the own checks of `make
-  signoff`. The delay buffer sizing now keeps each group's clock slew within
-  sign-off's limit (the first build broke it at 67.7 ps against 60 ps at TT),
-  and it had to strengthen the clock buffers of three spare flops, which then
-  arrive 16 ps before every other register; the others spread over 33 ps.
-  Taking each spare flop's clock from the nearest register group's net would
-  bring them in, and is not built.
 - The merge figure is counted for each merge pass on its own
   ([doc/plan.rst](doc/plan.rst), Throughput). Pass 1 meets 950 in every frame
   measured; later passes read refills with one request outstanding per leaf,
@@ -161,8 +162,11 @@ Open, and weaknesses found:
   partition also the divider's 2, 14 and 22, which the divider's unit bench
   kills. doc/design_review.rst gives each: 20 changes only payload pins that
   AXI leaves undefined, 94 changes no top output, the divider's need more
-  points in one voxel than any frame of the bench holds, and 103 is reachable
-  and has no test yet.
+  points in one voxel than any frame of the bench holds, and 103 acts only in
+  a cycle in which a group opens as a root mark pops. The review argues that
+  no such cycle occurs, which is not a formal proof; an assertion in
+  `voxel_refill` checks it in every simulation, and a probe of 2,100 more
+  frames found none (run 20).
 - The tops' port hold steps use the kit's hold buffers (`HB1xp67`,
   `HB2xp67`), which the flow otherwise keeps out of repair; DRC and LVS of
   sign-off pass with them in.
@@ -171,11 +175,12 @@ Open, and weaknesses found:
   (`make bench-revb`), not on the grade.
 - The hand-off checks each top's views and each revision's change against the
   flow's stamps, but a partition's own views are not checked against its own
-  database, since the flow records no such stamp. `make handoff` was not run
-  on this tree's layouts.
-- The five-hour bound of a clean `make signoff` on a machine 2.2 to 2.5 times
-  slower was estimated from run 18 (4,569 s here, so 2.8 to 3.2 h there); this
-  tree's graph holds more whole runs and was not timed.
+  database, since the flow records no such stamp.
+- A clean `make signoff` took 7,766 s here (run 20), so 4.7 to 5.4 h on a
+  machine 2.2 to 2.5 times slower, at or over the five-hour bound. This was
+  estimated, not measured there. The graph kept 12.4 of its 14 cores busy on
+  average. In each of the three top runs the sign-off's DRC ended last, 2,424
+  to 3,040 s into runs of 2,564 to 3,059 s.
 - The lane's `cut` run starts a pass over a busy lane, which the top never
   does; it tests the lane's own pass-start clearing.
 - The approvals that the specification names for the changes of revision B
