@@ -568,7 +568,7 @@ A frame of one to four points with distinct codes, one point in each lane
 from lane 0 on, has a single quad, and pass 1 is its last pass. Its first
 voxel is taken on the stream exactly 33 cycles after the memory port takes
 the R beat that carries the last lane's point, with ``vox_tready`` held high,
-when that beat is taken 21 or more cycles after the quad read's AR. Both
+when that beat is taken 22 or more cycles after the quad read's AR. Both
 transfers are counted at the ``clk_core`` edge that takes them. The path is
 then a chain of registers with no wait:
 
@@ -614,14 +614,15 @@ then a chain of registers with no wait:
 
 The run former and the leaf SRAM are not on this path, because pass 1
 entries go straight to the leaves and an entry for an empty leaf bypasses the
-ring. With the beat taken 21 or more cycles after the AR, the run lengths
+ring. With the beat taken 22 or more cycles after the AR, the run lengths
 reach the leaves, and the marks of empty leaves and lanes reach the merge
 nodes, before the data, so only the last lane's entry decides when the root
 merge first pushes. With a faster memory the entry waits for the run lengths
 of all 32 leaves, which the quad pass sends one a cycle: a beat taken t cycles
-after the AR, with t below 21, gives the first voxel 33 + (21 - t) cycles after
-the beat, so 53 cycles for a memory that answers in one cycle. The root hands over the next
-token, a second entry or the end of group mark, one cycle after the first. A
+after the AR, with t below 22, gives the first voxel 33 + (22 - t) cycles after
+the beat, so 54 cycles for a memory that presents the beat in the cycle after it
+takes the AR. The root hands over the next token, a second entry or the end of
+group mark, one cycle after the first. A
 first voxel that holds several points closes later. The ``counts`` run of the
 testbench holds the design to this figure.
 
