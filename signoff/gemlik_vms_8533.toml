@@ -111,3 +111,16 @@ min = 640
 name = "grade_pass_end_early"
 patch = "tests/faults/grade_pass_end_early.patch"
 fails = "bench"
+
+# The boundary run's frames with gaps between R beats must fail when the pass 1
+# walk stops waiting at the last quad of a group for that quad's earlier read.
+[[fault]]
+name = "grade_quad_wait_pair"
+patch = "tests/faults/grade_quad_wait_pair.patch"
+fails = "bench"
+
+# The bench must fail when a leaf's fetching bit follows the leaf last picked.
+[[fault]]
+name = "grade_fetching_inverted"
+patch = "tests/faults/grade_fetching_inverted.patch"
+fails = "bench"

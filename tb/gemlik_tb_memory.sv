@@ -82,6 +82,7 @@ module gemlik_tb_memory (
   int wready_percent = 100;
   int wready_hold = 0;
   int wready_every = 0;
+  int rvalid_percent = 100;
   longint wready_blocked_until = 0;
   longint awready_blocked_until = 0;
   longint arready_gated_until = 0;
@@ -255,6 +256,13 @@ module gemlik_tb_memory (
     wready_hold_cycles = cycles;
     wready_hold_on_burst = after_burst;
     wready_hold_start = -1;
+  endtask
+
+  // From now on present a ready R beat in about percent of the cycles, so that
+  // RVALID falls between the beats of a burst; 100 presents one in every cycle.
+  task automatic gap_rvalid(input int percent);
+    rvalid_percent = percent;
+    $display("memory: R beats given in %0d percent of cycles from cycle %0d", percent, cycle);
   endtask
 
   task automatic set_wready_percent(input int percent);
@@ -492,6 +500,10 @@ module gemlik_tb_memory (
       // present the next read beat
       if (!(rvalid && !rready)) begin
         chosen = choose_read();
+        if (chosen >= 0 && reads[chosen].ready <= longint'(cycle) && rvalid_percent < 100
+            && !pattern(rvalid_percent, 0, 0)) begin
+          chosen = -1;
+        end
         holding = chosen >= 0 && reads[chosen].ready <= longint'(cycle) && inject_held && read_error_due();
         if (chosen >= 0 && reads[chosen].ready <= longint'(cycle) && !holding) begin
           logic [1:0] resp;

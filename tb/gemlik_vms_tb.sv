@@ -65,6 +65,13 @@ module gemlik_vms_tb;
   // without back-pressure, so a cycle lost or gained on the path shows.
   localparam int QUAD_LATENCY = 33;
 
+  // The gapped frames of the boundary run take R beats in about half the
+  // cycles, as AXI lets a memory drop RVALID between the beats of a burst.
+  // Pass 1 then takes its quad reads slower than its group walk steps through
+  // the leaves, and at fan-ins of 12 and 20 the walk comes to quads whose read
+  // for an earlier group on the same leaves still has beats to come.
+  localparam int GAP_RVALID_PCT = 50;
+
   // clocks and resets
   logic        clk_core;
   logic        hclk;
@@ -1338,6 +1345,14 @@ module gemlik_vms_tb;
     reg_write(REG_IRQ_ENABLE, 32'h3);
     run_clean("boundary");
     run_clean("boundary_big");
+
+    // Read with gaps between R beats: a frame at fan-in 12, whose pass 1
+    // groups alternate between leaves 0 to 11 and 16 to 27, and one at
+    // fan-in 20, whose groups all take leaves 0 to 19.
+    u_memory.gap_rvalid(GAP_RVALID_PCT);
+    run_clean("boundary");
+    run_clean("workload");
+    u_memory.gap_rvalid(100);
   endtask
 
   function automatic logic same_case(input int quads, input int passes, input int fanin,
