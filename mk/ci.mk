@@ -5,13 +5,17 @@ CI_OUT := $(BUILD)/ci
 
 # Function checks on the RTL
 # The top's bench runs with its mutants and coverage on revision A, as does the
-# lane's own bench; the voxel partition is tested where it stands.
+# lane's own bench; the voxel partition is tested where it stands. The bench
+# runs again on the grade's RTL, whose package, AHB subordinate, divider and
+# read scheduler are files of their own.
 .PHONY: ci-function ci-design ci-early ci-flow ci-equiv test
 ci-function:
 	$(SIGNOFF) run signoff/gemlik_vms.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/function
 	$(SIGNOFF) run signoff/gemlik_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/function_lane
+	$(SIGNOFF) run signoff/gemlik_vms_8533.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(CI_OUT)/function_8533
 
 ci-design:
 	$(SIGNOFF) run signoff/gemlik_voxel.toml --only lock,design --out $(CI_OUT)/design_voxel
