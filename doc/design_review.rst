@@ -296,6 +296,53 @@ check-idle-power`` measures on the design, not on mutants.
        which is 1 in both designs. Both designs leave every reset in the same
        state.
 
+Faults found outside the draw
+-----------------------------
+
+Two one-line faults of the grade's read scheduler, found outside the
+sign-off's draw, passed CI at commit 2c52f9b. The bench now catches both, and
+both are ``[[fault]]`` entries of the grade's top configuration
+(``tests/faults/grade_quad_wait_pair.patch`` and
+``tests/faults/grade_fetching_inverted.patch``), which the faults check of
+every whole run of the grade's top must see fail the bench. Line numbers are
+those of the grade's ``voxel_refill``, which is the same file as revision A's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Line
+     - Change
+     - Why the bench missed it, and what catches it now
+   * - ``voxel_refill`` line 333
+     - ``{walk_next_bank, 2'b00}`` becomes ``{walk_next_bank, 2'b01}`` in
+       ``walk_next_in_group``, so the pass 1 walk judges a quad's place in
+       the group by the other quad of its pair. At fan-ins of 4, 12, 20 and
+       28 it then does not set ``walk_blocked`` at the last quad of a group,
+       and steps into it while that quad's read for the earlier group on the
+       same leaves still has beats to come.
+     - The memory model gave an R beat in every cycle, so the quad reads kept
+       pace with the walk: a throwaway probe of the workload and boundary runs
+       saw the walk come to a leaf of an open read only in the cycle of that
+       leaf's last beat or after it. All 12 runs passed with the fault on both
+       RTL trees, and so did trial runs of ``workload``, ``counts`` and
+       ``boundary`` on the grade's RTL with 400 cycles of read latency. The
+       boundary run now ends with a frame at fan-in 12 and one at fan-in 20
+       that take R beats in about half the cycles. The walk then issues a second read with the quad's ID while
+       the first is open, and the bench's traffic check fails the run
+       ("second read with ID 8 outstanding") on the grade and on revision A.
+       In trial runs with R beats in 70% or 80% of the cycles the frame hung
+       instead.
+   * - ``voxel_refill`` line 548
+     - ``serve_take && serve_leaf == 5'(i)`` is inverted, so in every cycle in
+       which leaf i is neither walked nor taken its ``leaf_fetching`` bit
+       takes the value computed for the leaf last picked for a refill.
+     - Lane refill requests are dropped, and every frame with a merge pass
+       after pass 1 hangs: 11 of the 12 runs fail on the grade's RTL, all but
+       ``ahb``. CI ran the bench on revision A's RTL alone, so the grade's own
+       files were never simulated there. CI now runs lock, design and bench
+       on the grade's configuration too.
+
 Speed grade 8533
 ----------------
 

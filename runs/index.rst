@@ -581,3 +581,36 @@ Areas are standard-cell area in um2 without the SRAMs.
      -
      -
      -
+   * - :doc:`r21_gapped_reads`
+     - 484c98d
+     - top, revision A
+     - clean make signoff, whole run, PASS, 32 items (not recorded); bench with gapped R frames
+     - +31.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 7,374
+     - 2,469
+   * - :doc:`r21_gapped_reads`
+     - 484c98d
+     - top, grade 8533
+     - clean make signoff, release run, PASS, 33 items; faults check 4 of 4 with the two new faults
+     - +12.4
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 7,325
+     - 2,438
+   * - :doc:`r21_gapped_reads`
+     - 484c98d
+     - all levels
+     - clean make signoff, 24 of 24 targets passed in 8,056 s; every figure as run 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -

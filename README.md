@@ -13,7 +13,7 @@ function at 0.9375 ns on a layout of its own.
 <img src="doc/images/top.png" alt="Routed top level" width="480">
 
 **Status: signed off at every level of revisions A and B and of the grade in
-one clean `make signoff` of commit fd15322 (run 20, 24 of 24 targets passed),
+one clean `make signoff` of commit 484c98d (run 21, 24 of 24 targets passed),
 and not released under a new number. The figures below are from that run;
 runs/index.rst names every run and its commit.** This tree mends five defects
 that every earlier release has (runs/r19_defects_relaid.rst): frames of 2^24 -
@@ -26,8 +26,13 @@ Revision A's voxel partition and top, revision B's top change and the grade's
 voxel partition and top are laid out anew in release 1.1's outlines, pins,
 straps and feed points, and the lanes of all three are as before. In run 20
 revision A's top moved three spare flops to an ungated register group's clock,
-which brought its clock spread within 40 ps (runs/r20_spare_clocks.rst). The
-whole sign-off runs of that clean run gave SIGNOFF PASS at every level of
+which brought its clock spread within 40 ps (runs/r20_spare_clocks.rst). Run
+21 added frames with gaps between R beats to the bench's boundary run and the
+grade's bench to CI, after two faults of the read scheduler had passed CI
+(runs/r21_gapped_reads.rst). The RTL, constraints and flow did not change, the
+routed layout pictures came out byte for byte as committed, and every figure
+below repeated run 20's. The whole sign-off runs of run 21's clean run gave
+SIGNOFF PASS at every level of
 revision A, revision B and the grade (the grade's with `--release`), and the
 own checks pass but for one listed miss, the grade's voxel sizing (59.7%
 against 58 +- 1%).
@@ -46,7 +51,7 @@ A's RTL now; its rules stay in the tree and run at commit 3a76706.
 
 Timing is after extraction, setup at the slow corner (SS) and hold at the fast
 corner (FF), with 5% OCV. Each figure comes from the clean `make signoff` of
-commit fd15322 in run 20 (a whole `signoff run` of each level, or an own
+commit 484c98d in run 21 (a whole `signoff run` of each level, or an own
 check) unless it names another run. Its layouts of the lanes, the voxel
 partitions and the grade's top are those of run 19, whose whole runs are
 recorded in [runs/signoff.csv](runs/signoff.csv); revision A's and B's tops
@@ -96,6 +101,15 @@ Closed:
   the end of the last pass (`pass_end`, 174 cases). The memory port stops
   within two cycles of the failing response (the interface's Frame section).
   The reset bound is the port budget plus 300 ps in both modes of both tops.
+- Two faults of the read scheduler that passed CI at commit 2c52f9b
+  ([doc/design_review.rst](doc/design_review.rst), Faults found outside the
+  draw): a pass 1 walk that no longer waits at a group's last quad for that
+  quad's earlier read, which no run reached while the memory model gave an R
+  beat in every cycle, and leaf fetching bits that follow the leaf last
+  picked, which hang the grade's bench but which CI never ran there. The boundary run
+  now ends with a frame at fan-in 12 and one at fan-in 20 that take R beats in
+  about half the cycles, CI runs the grade's bench, and both faults are
+  entries of the grade's faults check, which caught both.
 - The clock trees (runs/r07_clock_balance.rst, r17): the lane's SRAMs are
   clocked at the registers' latency, the tops' trees are balanced to the
   partitions' register means on global routes, touched up on the extracted
@@ -115,10 +129,10 @@ Closed:
   equal to the patched RTL, no difference below M1 in the merged top, both bad
   inputs stopping their checks (`make checks-revb`).
 - CI (`make test`): lock, design, bench, mutants and coverage at the top and
-  at the lane, the lane through placement with its placed check, equivalence
-  of the placed lane, and early checks of every level of revision A and of the
-  grade. `.ci/run` in a fresh clone of fd15322 with an empty HOME passed in
-  805 s (run 20).
+  at the lane, lock, design and bench on the grade's RTL, the lane through
+  placement with its placed check, equivalence of the placed lane, and early
+  checks of every level of revision A and of the grade. `.ci/run` in a fresh
+  clone of 484c98d with an empty HOME passed in 855 s (run 21).
 - Hand-off: `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, the
   netlist, SPEF and the SDC of each mode for every level of revisions A and
   B, from a table of revisions and levels, with a manifest, and `make
@@ -129,7 +143,7 @@ Closed:
 Open, and weaknesses found:
 
 - Revisions A and B are signed off in whole runs of `make signoff`, not with
-  `--release`, and their tops' runs of run 20 are not recorded in
+  `--release`, and their tops' runs of runs 20 and 21 are not recorded in
   runs/signoff.csv, which holds run 19's records of the earlier tops. The
   runs' record check compares their figures with those records, and passed
   within its 2%.
@@ -170,17 +184,25 @@ Open, and weaknesses found:
 - The tops' port hold steps use the kit's hold buffers (`HB1xp67`,
   `HB2xp67`), which the flow otherwise keeps out of repair; DRC and LVS of
   sign-off pass with them in.
+- CI runs the bench on revision A's and the grade's RTL. Revision B's patched
+  RTL runs its bench only in `make signoff` (`make bench-revb`), so a fault
+  in revision B's patches would pass CI.
+- The gapped frames of the boundary run are at fan-ins 12 and 20. No frame
+  with gaps between R beats has a fan-in of 28, the other fan-in with more
+  than one pass 1 group at which the line-333 fault of the design review
+  acts.
 - The locked bench checks revision B's ERROR answers only by counting them; the
   stricter register-map run of `eco/revb_bench.patch` runs on revision B
   (`make bench-revb`), not on the grade.
 - The hand-off checks each top's views and each revision's change against the
   flow's stamps, but a partition's own views are not checked against its own
   database, since the flow records no such stamp.
-- A clean `make signoff` took 7,766 s here (run 20), so 4.7 to 5.4 h on a
-  machine 2.2 to 2.5 times slower, at or over the five-hour bound. This was
-  estimated, not measured there. The graph kept 12.4 of its 14 cores busy on
-  average. In each of the three top runs the sign-off's DRC ended last, 2,424
-  to 3,040 s into runs of 2,564 to 3,059 s.
+- A clean `make signoff` took 8,056 s here (run 21; 7,766 s in run 20), so
+  4.9 to 5.6 h on a machine 2.2 to 2.5 times slower, at or over the five-hour
+  bound. This was estimated, not measured there. The graph kept 12.2 of its 14
+  cores busy on average. In each of the three top runs the sign-off's DRC ended
+  last, 2,908 to 3,068 s into runs of 3,057 to 3,257 s; the grade's top run
+  now also plants the two new faults.
 - The lane's `cut` run starts a pass over a busy lane, which the top never
   does; it tests the lane's own pass-start clearing.
 - The approvals that the specification names for the changes of revision B
